@@ -1,6 +1,6 @@
 THREADS ?= 8
 LEVELS := vlu_bank
-STAGES := synth floorplan place scan cts grt route finish
+STAGES := synth floorplan place scan cts grt route eco finish
 
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
@@ -80,7 +80,14 @@ build/$(1)/route.stamp: build/$(1)/5_1_global_route.odb $$($(1)_common) flow/lib
 build/$(1)/5_route.odb: build/$(1)/route.stamp
 	$$(call run,$(1),route,$$(call openroad,route))
 
-build/$(1)/finish.stamp: build/$(1)/5_route.odb $$($(1)_common) flow/lib/finish.tcl FORCE
+# The ECO repairs the last slew, clock slew, setup and hold misses on extracted wires and routes only the nets that it changed.
+build/$(1)/eco.stamp: build/$(1)/5_route.odb $$($(1)_common) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
+	$$(stamp)
+build/$(1)/5_2_eco.odb: build/$(1)/eco.stamp
+	$$(call run,$(1),extract,$$(call openroad,extract))
+	$$(call run,$(1),eco,$$(call openroad,eco))
+
+build/$(1)/finish.stamp: build/$(1)/5_2_eco.odb $$($(1)_common) flow/lib/finish.tcl FORCE
 	$$(stamp)
 build/$(1)/6_final.odb: build/$(1)/finish.stamp
 	$$(call run,$(1),finish,$$(call openroad,finish))
@@ -103,6 +110,7 @@ $(1)-scan: build/$(1)/3_scan.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_global_route.odb
 $(1)-route: build/$(1)/5_route.odb
+$(1)-eco: build/$(1)/5_2_eco.odb
 $(1)-finish: build/$(1)/6_final.odb
 $(1)-gds: build/$(1)/6_final.gds
 $(1): $(1)-gds

@@ -2,10 +2,25 @@ set corners {SS FF}
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
-read_db $out/5_route.odb
+read_db $out/5_2_eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc
+
+# RAIL VIA END-CAPS
+# The M2 landing of each M1 rail via array ends exactly 5 nm past its outer V1 cut, which the deck does not count as an end-cap, so a signal V1 on the next M2 track breaks V1.S.3 (30 nm corner to corner). A 6 nm landing puts such a pair under V1.S.4 (27 nm), which its 28.5 nm meets. Only the grid's via definitions change, so no wire is routed again.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[[$params getCutLayer] getName] eq "V1"} {
+    $params setXTopEnclosure [expr {round(0.006 * $dbu)}]
+    $via setViaParams $params
+  }
+}
 
 # FILL
 filler_placement $fill_cells
@@ -14,7 +29,6 @@ check_placement -verbose
 
 # NET NAMES
 # insert_buffer numbers a buffer and its output net alike, and a Verilog netlist can't hold a cell and a wire of one name. Such nets take a suffix.
-set block [ord::get_db_block]
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$block findInst $name] ne "NULL"} {
@@ -23,7 +37,7 @@ foreach net [$block getNets] {
 }
 
 # VIEWS
-# The database and the DEF are written before extraction, which drops the router's patches.
+# The database and the DEF are written before extraction, which rewrites the routed wires that it measures.
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog $out/6_final.v

@@ -55,7 +55,13 @@ build/vlu/route.stamp: build/vlu/5_1_global_route.odb $(vlu_common) flow/lib/rou
 build/vlu/5_route.odb: build/vlu/route.stamp
 	$(call vlu_stage,route)
 
-build/vlu/finish.stamp: build/vlu/5_route.odb $(vlu_common) flow/lib/finish.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
+	$(stamp)
+build/vlu/5_2_eco.odb: build/vlu/eco.stamp
+	$(call vlu_stage,extract)
+	$(call vlu_stage,eco)
+
+build/vlu/finish.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/finish.tcl FORCE
 	$(stamp)
 build/vlu/6_final.odb: build/vlu/finish.stamp
 	$(call vlu_stage,finish)
@@ -82,6 +88,7 @@ vlu-scan: build/vlu/3_scan.odb
 vlu-cts: build/vlu/4_cts.odb
 vlu-grt: build/vlu/5_1_global_route.odb
 vlu-route: build/vlu/5_route.odb
+vlu-eco: build/vlu/5_2_eco.odb
 vlu-finish: build/vlu/6_final.odb
 vlu-gds: build/vlu/6_final.gds
 vlu: vlu-gds
@@ -99,4 +106,4 @@ vlu-image:
 vlu-clean:
 	rm -rf build/vlu
 
-.PHONY: vlu vlu_bank-abstract $(addprefix vlu-,synth floorplan place scan cts grt route finish gds early early-synth image clean)
+.PHONY: vlu vlu_bank-abstract $(addprefix vlu-,synth floorplan place scan cts grt route eco finish gds early early-synth image clean)

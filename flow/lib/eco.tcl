@@ -1,0 +1,132 @@
+set corners {SS TT FF}
+source flow/lib/platform.tcl
+source flow/lib/report.tcl
+
+read_db $out/5_route.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_constraints flow/$level/func.sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# EXTRACTED WIRES
+foreach corner $corners {
+  read_spef -corner $corner $out/5_route.spef
+}
+report_stage route_extracted
+
+# STATE BEFORE REPAIR
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# CLOCK SLEW
+# Sign-off limits the slew at register clock pins to 60 ps at the typical corner, which the tree builder does not see. A leaf driver over 56 ps there moves up one buffer size a round.
+set clock_buffers {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    utl::redirectStringBegin
+    report_slews -scenes TT -digits 2 $pin
+    set text [utl::redirectStringEnd]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      utl::error FLW 72 "no slew at [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > 56.0} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      if {[lsearch -exact $drivers [get_full_name $driver]] < 0} {
+        lappend drivers [get_full_name $driver]
+      }
+    }
+  }
+  if {$drivers eq ""} {
+    break
+  }
+  foreach driver $drivers {
+    if {![regexp {^(BUFx[0-9]+f?)_(.*)$} [get_property [get_cells $driver] ref_name] -> size suffix]} {
+      utl::warn FLW 74 "clock slew: $driver is no buffer"
+      continue
+    }
+    set next [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $size] + 1}]]
+    if {$next eq ""} {
+      utl::warn FLW 73 "clock slew: $driver is already the largest buffer"
+      continue
+    }
+    utl::info FLW 71 "clock slew: $driver from $size to $next"
+    replace_cell [get_cells $driver] ${next}_$suffix
+  }
+}
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+# LEGALIZATION OF NEW AND RESIZED CELLS
+# Cells that repair left alone are locked, so that only new and resized cells move and the routed wires of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [lindex [dict get $placed [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REDO
+# A net loses its wires when its pins changed, or when a cell on it moved or changed size.
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set redo [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set now [list [[$inst getMaster] getName] [$inst getLocation]]
+      if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+utl::info FLW 70 "eco: $touched nets to route again"
+global_route -end_incremental
+
+# DECAP, FILL AND ROUTE
+# Without a changed net the routed wires stand as they are.
+if {[info exists decap_cells]} {
+  filler_placement [concat $decap_cells $fill_cells]
+  global_connect
+}
+source flow/lib/eco_route.tcl
+if {$touched > 0} {
+  eco_route $out/logs/eco.log
+  eco_clean $out/logs/eco.log
+}
+
+# REPORTS
+report_stage eco
+write_db $out/5_2_eco.odb
