@@ -32,49 +32,56 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# CLOCK SLEW
-# Sign-off limits the slew at register clock pins to 60 ps at the typical corner, which the tree builder does not see. A leaf driver over 56 ps there moves up one buffer size a round.
-set clock_buffers {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers {}
-  foreach pin [all_registers -clock_pins] {
-    utl::redirectStringBegin
-    report_slews -scenes TT -digits 2 $pin
-    set text [utl::redirectStringEnd]
-    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-      utl::error FLW 72 "no slew at [get_full_name $pin]: $text"
-    }
-    if {max($rise, $fall) > 56.0} {
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-      if {[lsearch -exact $drivers [get_full_name $driver]] < 0} {
-        lappend drivers [get_full_name $driver]
+# REPAIRS
+# The first run on the bank made its scan-enable trunk 156 ps slower. The trunk lost its wires to a clone, and the incremental global route then ran it on the lower layers. The stage therefore repairs nothing unless a level sets eco_repair, until a run with the resistance-aware incremental route has shown the cure.
+if {![info exists eco_repair]} {
+  set eco_repair 0
+}
+if {$eco_repair} {
+  # CLOCK SLEW
+  # Sign-off limits the slew at register clock pins to 60 ps at the typical corner, which the tree builder does not see. A leaf driver over 56 ps there moves up one buffer size a round.
+  set clock_buffers {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+      utl::redirectStringBegin
+      report_slews -scenes TT -digits 2 $pin
+      set text [utl::redirectStringEnd]
+      if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        utl::error FLW 72 "no slew at [get_full_name $pin]: $text"
+      }
+      if {max($rise, $fall) > 56.0} {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[lsearch -exact $drivers [get_full_name $driver]] < 0} {
+          lappend drivers [get_full_name $driver]
+        }
       }
     }
-  }
-  if {$drivers eq ""} {
-    break
-  }
-  foreach driver $drivers {
-    if {![regexp {^(BUFx[0-9]+f?)_(.*)$} [get_property [get_cells $driver] ref_name] -> size suffix]} {
-      utl::warn FLW 74 "clock slew: $driver is no buffer"
-      continue
+    if {$drivers eq ""} {
+      break
     }
-    set next [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $size] + 1}]]
-    if {$next eq ""} {
-      utl::warn FLW 73 "clock slew: $driver is already the largest buffer"
-      continue
+    foreach driver $drivers {
+      if {![regexp {^(BUFx[0-9]+f?)_(.*)$} [get_property [get_cells $driver] ref_name] -> size suffix]} {
+        utl::warn FLW 74 "clock slew: $driver is no buffer"
+        continue
+      }
+      set next [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $size] + 1}]]
+      if {$next eq ""} {
+        utl::warn FLW 73 "clock slew: $driver is already the largest buffer"
+        continue
+      }
+      utl::info FLW 71 "clock slew: $driver from $size to $next"
+      replace_cell [get_cells $driver] ${next}_$suffix
     }
-    utl::info FLW 71 "clock slew: $driver from $size to $next"
-    replace_cell [get_cells $driver] ${next}_$suffix
   }
-}
 
-# REPAIR
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+  # REPAIR
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -skip_last_gasp
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Cells that repair left alone are locked, so that only new and resized cells move and the routed wires of the rest stay valid.
@@ -113,7 +120,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 70 "eco: $touched nets to route again"
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 
 # DECAP, FILL AND ROUTE
 # Without a changed net the routed wires stand as they are.
