@@ -132,6 +132,29 @@ committed scripts and RTL made the run.
      - 93,323
      - `top_cts_trunk.rst`_
 
+   * - bank ECO on extracted wires
+     - d2f41c0
+     - ``vlu_bank``
+     - ECO route, finish
+     - -157.9
+     - -118,053
+     - -11.6
+     - 0
+     - 0 router markers after one clean-up round
+     - not used
+     - `bank_eco_first.rst`_
+   * - bank with rail-via end-caps
+     - d2f41c0
+     - ``vlu_bank``
+     - GDS, sign-off run
+     - -1.5 (sign-off)
+     - -4.5 (sign-off)
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 judged markers, 0 router markers
+     - 10,862 die, 52.4% utilization
+     - `bank_signoff_end_caps.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
 .. _top_cts_first.rst: top_cts_first.rst
@@ -141,3 +164,5 @@ committed scripts and RTL made the run.
 .. _top_place.rst: top_place.rst
 .. _bank_signoff_first.rst: bank_signoff_first.rst
 .. _top_cts_trunk.rst: top_cts_trunk.rst
+.. _bank_eco_first.rst: bank_eco_first.rst
+.. _bank_signoff_end_caps.rst: bank_signoff_end_caps.rst

@@ -24,9 +24,9 @@ and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -1.5 ps on three scan-enable gating checks, every other endpoint met | runs/bank_signoff_first.rst (25722c7) |
+| Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -1.5 ps on three scan-enable gating checks, every other endpoint met | runs/bank_signoff_end_caps.rst (d2f41c0) |
 | Core clock, top | the same | -6.2 ps (TNS -18.3 ps) at global route after repair, from -209.9 ps after the planned clock tree; not routed | runs/top_cts_trunk.rst (3305402) |
-| Hold at FF | met at both levels | bank +5.3 ps; top +1.6 ps at SS at global route after repair (flow reports, SS only) | runs/bank_signoff_first.rst (25722c7); runs/top_cts_trunk.rst (3305402) |
+| Hold at FF | met at both levels | bank +5.3 ps; top +1.6 ps at SS at global route after repair (flow reports, SS only) | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_cts_trunk.rst (3305402) |
 | Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL; 54.40 GB/s on a development top netlist | signoff bench (25722c7); `make netlist-bench` (c6d81da) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the development netlist | as above |
 | Bank utilization | 47% | 45.9% at placement; 52.4% routed, with taps, repair and tree | runs/bank_place.rst (abb7cfd); runs/bank_signoff_first.rst |
@@ -37,30 +37,36 @@ and are estimates.
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5 (sign-off routing check passes); top not routed | runs/bank_signoff_first.rst |
 | SLVT share | at most 25% per level | bank 0.0% of 16,570 cells; top 0.0% on the development netlist | `make vt-share` (c6d81da) |
 | Register clock, bank | skew and insertion reported | 289 ps mean insertion, 35 ps skew at SS; 170 ps and 34 ps at FF | `make clock-report` (c6d81da) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.44% at 25.9 mW (23.8 mW in SRAMs); top not run | runs/bank_signoff_first.rst |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 25.9 mW (23.8 mW in SRAMs); top not run | runs/bank_signoff_end_caps.rst (d2f41c0) |
 | Ready/grant/W reserve | 120 ps (DR-10) | ready +181.5, grant +355.0, W +256.3 ps after global route | runs/ready_path.rst (0beb8bb) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on placed and scanned databases; final netlists not run | scan stage (4f3ea36), trial build with spares |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains shift on the final bank database; 9 of 9 top chains on the placed and scanned top; top final not run | `make scan-shift-bank` (d2f41c0); scan stage (4f3ea36) |
 | Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top), 28/30 and 19/20 (bank) | signoff (7c2af87) |
-| Gate-level simulation | every run from random starts | bank 24 of 24 after the assertion fix | `signoff --only gatesim` (032c001) |
-| Sign-off | SIGNOFF PASS at both levels | bank FAIL in slack, electrical, clocks, DRC (gatesim since fixed); top not run | runs/bank_signoff_first.rst |
+| Gate-level simulation | every run from random starts | bank 24 of 24 | runs/bank_signoff_end_caps.rst (d2f41c0) |
+| Sign-off | SIGNOFF PASS at both levels | bank: 23 checks pass, slack, electrical and clocks open (pending), DRC clean but failing on its stale pending row (since removed); top not run | runs/bank_signoff_end_caps.rst (d2f41c0) |
 
 ## Status
 
 The RTL is frozen as of commit 032c001 (the specification, section RTL
-freeze). The bank is routed to GDS from the committed flow and has had its
-first whole sign-off run: 22 checks pass, and the misses are listed in
-signoff/pending with their figures. The top is built with the planned clock
-trunk and spine, the reset budgets counted from the clock pin, and 248 spare
-cells beside the arbiter and the register block.
-Its clock tree cut the worst setup miss from -444.5 to -209.9 ps and the hold
-buffers from 8,672 to 4,173. After repair at global route it reads -6.2 ps
-of setup and +1.6 ps of hold with no overflow, but the top is not routed
-(runs/top_cts_trunk.rst).
+freeze). The bank is routed to GDS from the committed flow. Its second whole
+sign-off run (runs/bank_signoff_end_caps.rst) passes 23 checks. DRC is clean
+since the rail vias got 6 nm M2 end-caps, and gate-level simulation passes.
+Setup (-1.5 ps), slew and clock slew stay open in signoff/pending. The flow
+has an eco stage that repairs on extracted wires and routes only the changed
+nets. Its first run on the bank routed clean but slowed the scan-enable
+trunk to -157.9 ps, so its repairs are off until a corrected run
+(runs/bank_eco_first.rst).
 
-Open: the bank's last timing and slew misses (a repair on the routed
-database stopped with a whole reroute and is not in the flow), the 49 V1.S.3
-markers, routing, GDS and the whole sign-off run of the top, flat timing,
-the scan shift and netlist bench on the final netlists, the IR run with the
+The top is built with the planned clock trunk and spine, the reset budgets
+counted from the clock pin, and 248 spare cells beside the arbiter and the
+register block. After repair at global route it reads -6.2 ps of setup and
++1.6 ps of hold with no overflow (runs/top_cts_trunk.rst). Its detailed route
+needs about 80 to 100 minutes a pass at 8 threads. A full route did not fit
+this session, so the top is being routed in a first dirty pass for its first
+whole sign-off run.
+
+Open: the bank's last timing, slew and clock-slew misses, the top's
+converged detailed route, GDS and whole sign-off run, flat timing, the scan
+shift and netlist bench on the top's final netlist, the IR run with the
 banks' power at the top, and the two ECO steppings. The review rows still
 open are listed in doc/design_review.rst.
 
@@ -85,7 +91,7 @@ must fail it), and judges the constraints of both levels with
 `signoff run --early`.
 
 Other targets: `make <level>-<stage>` for the stages synth, floorplan,
-place, scan, cts, grt, route, finish and gds, `make <level>-image`,
+place, scan, cts, grt, route, eco, finish and gds, `make <level>-image`,
 `make check-floorplan LEVEL=<level>`, `make four-state`, `make scan-shift-bank`,
 `make flat-timing`, `make vt-share`, `make clock-report`, `make ready-reserve`,
 `make netlist-bench` (each with a `-bad` twin), `make model`, `make signoff`
