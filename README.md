@@ -70,6 +70,13 @@ shift and netlist bench on the top's final netlist, the IR run with the
 banks' power at the top, and the two ECO steppings. The review rows still
 open are listed in doc/design_review.rst.
 
+Two of the bank's mutants survive (``store_valid`` and ``store_be[10]`` held
+at 0 in the forwarding from a store that enters the buffer in the load's A
+cycle). The bench drives the bank only through the top, whose rules 4 and 6
+never let a load reach A while a store to its row enters, and the 12 bench
+runs and 300 further random seeds never showed that cycle. A bank-level bench
+would reach them and is not written yet.
+
 The locked limits set `cells` to 40,000 for the bank and 36,000 for the top,
 twice the requirements' estimates. The size check is judged against them as
 locked, and the specification gives the measured sizes.
