@@ -73,8 +73,7 @@ open are listed in doc/design_review.rst.
 Two of the bank's mutants survive (``store_valid`` and ``store_be[10]`` held
 at 0 in the forwarding from a store that enters the buffer in the load's A
 cycle). The bench drives the bank only through the top, whose rules 4 and 6
-never let a load reach A while a store to its row enters, and the 12 bench
-runs and 300 further random seeds never showed that cycle. A bank-level bench
+never let a load reach A while a store to its row enters. A bank-level bench
 would reach them and is not written yet.
 
 The locked limits set `cells` to 40,000 for the bank and 36,000 for the top,
