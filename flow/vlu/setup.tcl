@@ -50,4 +50,8 @@ set clock_layers M4-M7
 set layer_adjustment 0.2
 
 # FINISH
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer matches a filler's implant to its neighbours, so the clock gates' RVT needs RVT decaps and fillers too.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  lappend fill_cells DECAPx10_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
