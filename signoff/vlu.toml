@@ -40,6 +40,13 @@ to = ["u_axi_reset_sync.*"]
 modes = ["func"]
 reason = "the AXI reset is asynchronous at the pin and enters a two-flop synchroniser on axi_clk"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "the tester drives the scan inputs only while it shifts, and in func the scan enable is low, so each bank chain's first register loads its functional input"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -22,9 +22,20 @@ foreach via [$block getVias] {
   }
 }
 
-# FILL
+# FILL AND SUPPLIES
+# global_connect leaves dont_touch cells alone, which left the spare gates' supply pins on no net. They are released around it.
 filler_placement $fill_cells
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 # NET NAMES
