@@ -25,8 +25,8 @@ and are estimates.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -1.5 ps on three scan-enable gating checks, every other endpoint met | runs/bank_signoff_end_caps.rst (d2f41c0) |
-| Core clock, top | the same | -6.2 ps (TNS -18.3 ps) at global route after repair, from -209.9 ps after the planned clock tree; not routed | runs/top_cts_trunk.rst (3305402) |
-| Hold at FF | met at both levels | bank +5.3 ps; top +1.6 ps at SS at global route after repair (flow reports, SS only) | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_cts_trunk.rst (3305402) |
+| Core clock, top | the same | -31.3 ps at SS on 42 endpoints (register read data into `axi_clk`), on a route stopped after two passes with 6,428 router markers; -6.2 ps at global route | runs/top_route_dirty.rst (6c168b4); runs/top_cts_trunk.rst (3305402) |
+| Hold at FF | met at both levels | bank +5.3 ps; top -20.4 ps at FF and -26.1 ps at SS on the two-pass route | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst (6c168b4) |
 | Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL; 54.40 GB/s on a development top netlist | signoff bench (25722c7); `make netlist-bench` (c6d81da) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the development netlist | as above |
 | Bank utilization | 47% | 45.9% at placement; 52.4% routed, with taps, repair and tree | runs/bank_place.rst (abb7cfd); runs/bank_signoff_first.rst |
@@ -34,15 +34,15 @@ and are estimates.
 | Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | runs/top_place.rst (3974dd4) |
 | Channels | at most 12 um | 10.02 um | runs/top_place.rst (3974dd4) |
 | Pin sides | as specified | pass (floorplan check) | runs/bank_place.rst, runs/top_place.rst |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5 (sign-off routing check passes); top not routed | runs/bank_signoff_first.rst |
-| SLVT share | at most 25% per level | bank 0.0% of 16,570 cells; top 0.0% on the development netlist | `make vt-share` (c6d81da) |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5 (sign-off routing check passes); top routed on M2-M7 in two passes, 6,428 markers left | runs/bank_signoff_end_caps.rst; runs/top_route_dirty.rst |
+| SLVT share | at most 25% per level | bank 0.0% of 16,570 cells; top 0.0% of 37,382 cells, both final netlists | `make vt-share` (6c168b4) |
 | Register clock, bank | skew and insertion reported | 289 ps mean insertion, 35 ps skew at SS; 170 ps and 34 ps at FF | `make clock-report` (c6d81da) |
 | Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 25.9 mW (23.8 mW in SRAMs); top not run | runs/bank_signoff_end_caps.rst (d2f41c0) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +181.5, grant +355.0, W +256.3 ps after global route | runs/ready_path.rst (0beb8bb) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains shift on the final bank database; 9 of 9 top chains on the placed and scanned top; top final not run | `make scan-shift-bank` (d2f41c0); scan stage (4f3ea36) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +137.2, grant +139.2, W +194.3 ps on the two-pass route | `make ready-reserve` (6c168b4) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank`, `make scan-shift-top` (6c168b4) |
 | Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top), 28/30 and 19/20 (bank) | signoff (7c2af87) |
 | Gate-level simulation | every run from random starts | bank 24 of 24 | runs/bank_signoff_end_caps.rst (d2f41c0) |
-| Sign-off | SIGNOFF PASS at both levels | bank: 23 checks pass, slack, electrical and clocks open (pending), DRC clean but failing on its stale pending row (since removed); top not run | runs/bank_signoff_end_caps.rst (d2f41c0) |
+| Sign-off | SIGNOFF PASS at both levels | bank: 23 checks pass, slack, electrical and clocks open (pending), DRC clean but failing on its stale pending row (since removed); top, on the two-pass route: design, structure, equivalence, RTL, bench, coverage, mutants, gate-level simulation, power, placement, macros, size and SDC pass, routing, LVS, slack, electrical, clocks, grid, crossings and constrained fail | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst (6c168b4) |
 
 ## Status
 
@@ -58,16 +58,20 @@ trunk to -157.9 ps, so its repairs are off until a corrected run
 
 The top is built with the planned clock trunk and spine, the reset budgets
 counted from the clock pin, and 248 spare cells beside the arbiter and the
-register block. After repair at global route it reads -6.2 ps of setup and
+register block. After repair at global route it read -6.2 ps of setup and
 +1.6 ps of hold with no overflow (runs/top_cts_trunk.rst). Its detailed route
-needs about 80 to 100 minutes a pass at 8 threads. A full route did not fit
-this session, so the top is being routed in a first dirty pass for its first
-whole sign-off run.
+takes 80 to 100 minutes a pass at 8 threads and does not converge within a
+session. A route stopped after two passes, with 6,428 markers, went through
+finish, GDS and the first whole sign-off run of the top. That run shows
+every failure of the unfinished route, and two flow faults, now mended, in
+the spare gates' supplies and the scan inputs' crossing entry
+(runs/top_route_dirty.rst). The scan shift, the SLVT share and the DR-10
+reserve pass on its final netlist.
 
-Open: the bank's last timing, slew and clock-slew misses, the top's
-converged detailed route, GDS and whole sign-off run, flat timing, the scan
-shift and netlist bench on the top's final netlist, the IR run with the
-banks' power at the top, and the two ECO steppings. The review rows still
+Open: the bank's last timing, slew and clock-slew misses, a converged
+detailed route of the top and every miss that its two-pass route shows,
+flat timing and the netlist bench on a converged route, and the two ECO
+steppings. The review rows still
 open are listed in doc/design_review.rst.
 
 Two of the bank's mutants survive (``store_valid`` and ``store_be[10]`` held
