@@ -155,6 +155,18 @@ committed scripts and RTL made the run.
      - 10,862 die, 52.4% utilization
      - `bank_signoff_end_caps.rst`_
 
+   * - top two-pass route, first whole sign-off
+     - 6c168b4
+     - ``vlu``
+     - GDS, sign-off run
+     - -31.3 (sign-off)
+     - -472.6 (sign-off)
+     - -20.4 (sign-off, FF)
+     - 0
+     - 6,428 router markers
+     - 93,323 cells and banks
+     - `top_route_dirty.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
 .. _top_cts_first.rst: top_cts_first.rst
@@ -166,3 +178,4 @@ committed scripts and RTL made the run.
 .. _top_cts_trunk.rst: top_cts_trunk.rst
 .. _bank_eco_first.rst: bank_eco_first.rst
 .. _bank_signoff_end_caps.rst: bank_signoff_end_caps.rst
+.. _top_route_dirty.rst: top_route_dirty.rst
