@@ -77,3 +77,19 @@ The own checks on the final netlists:
 * Scan shift: 9 of 9 chains of the top pass, 8 of them through the banks'
   chains (4,192 or 4,193 flops each) and the top's own chain of 50 flops.
 * SLVT share: 0.0% of 37,382 top cells and of 16,570 bank cells.
+* DR-10 reserve: ready +137.2 ps (``u_arbiter.store_bank[1]`` to
+  ``req0_ready``), grant +139.2 ps (into the store bus clock gate), W capture
+  +194.3 ps, against 120 ps.
+* Flat timing, with each bank copy on the bank's own netlist and parasitics
+  and the top on its extracted route: setup -126.4 ps at SS in ``func``, on
+  ``u_bank7/store_data_q[128]`` (TNS -820.1 ps, 47 endpoints, top alone
+  -31.3 ps), and +184.2 ps at FF. Hold -89.0 ps at SS and -59.2 ps at FF,
+  both on the scan input of ``u_bank7/fill_data_q[93]`` (153 and 267
+  endpoints), which meets hold in the bank's own run. The farthest bank
+  carries the worst of both. The top's clock slews of up to 217 ps at TT on
+  the unfinished route may explain this, but that has not been checked.
+
+Not run or not finished: the eco stage (repairs off), the top's IR and DRC
+results where the README does not give them, and flat timing and the
+netlist bench on a converged route.
+
