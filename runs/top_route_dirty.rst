@@ -89,7 +89,19 @@ The own checks on the final netlists:
   carries the worst of both. The top's clock slews of up to 217 ps at TT on
   the unfinished route may explain this, but that has not been checked.
 
-Not run or not finished: the eco stage (repairs off), the top's IR and DRC
-results where the README does not give them, and flat timing and the
-netlist bench on a converged route.
+The run ended after 3,683 s. DRC ran the deck on 326 of the die's 1,628
+windows and found 3,891 judged markers, all in M3 to M6 spacing, width and
+bend rules at the crowded east strip (M4.W.3 alone 1,938). The IR check could
+not run, because the spare gates' supply pins were on no net. The ``levels``
+check fails while the bank's own run is not a PASS. The top's clocks read
+684 ps mean insertion for ``clk`` and 666 ps for ``axi_clk`` at SS, with a
+90 ps skew, and the port skews pass at every corner. Power is 14.5 mW for the
+top's own cells.
+
+::
+
+   SIGNOFF FAIL vlu (not signed off): 18 passed; failed: crossings, grid, routing, ir, drc, lvs, slack, clocks, electrical, constrained, levels
+
+Not run: the eco stage (repairs off), IR, and flat timing and the netlist
+bench on a converged route.
 

@@ -37,12 +37,13 @@ and are estimates.
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5 (sign-off routing check passes); top routed on M2-M7 in two passes, 6,428 markers left | runs/bank_signoff_end_caps.rst; runs/top_route_dirty.rst |
 | SLVT share | at most 25% per level | bank 0.0% of 16,570 cells; top 0.0% of 37,382 cells, both final netlists | `make vt-share` (6c168b4) |
 | Register clock, bank | skew and insertion reported | 289 ps mean insertion, 35 ps skew at SS; 170 ps and 34 ps at FF | `make clock-report` (c6d81da) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 25.9 mW (23.8 mW in SRAMs); top not run | runs/bank_signoff_end_caps.rst (d2f41c0) |
+| Register clock, top | skew and insertion reported | `clk` 684 ps and `axi_clk` 666 ps mean insertion, 90 ps skew at SS on the two-pass route | runs/top_route_dirty.rst (6c168b4) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 25.9 mW (23.8 mW in SRAMs); top could not run (spare supplies, since tied) | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst |
 | Ready/grant/W reserve | 120 ps (DR-10) | ready +137.2, grant +139.2, W +194.3 ps on the two-pass route | `make ready-reserve` (6c168b4) |
 | Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank`, `make scan-shift-top` (6c168b4) |
 | Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top), 28/30 and 19/20 (bank) | signoff (7c2af87) |
 | Gate-level simulation | every run from random starts | bank 24 of 24 | runs/bank_signoff_end_caps.rst (d2f41c0) |
-| Sign-off | SIGNOFF PASS at both levels | bank: 23 checks pass, slack, electrical and clocks open (pending), DRC clean but failing on its stale pending row (since removed); top, on the two-pass route: design, structure, equivalence, RTL, bench, coverage, mutants, gate-level simulation, power, placement, macros, size and SDC pass, routing, LVS, slack, electrical, clocks, grid, crossings and constrained fail | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst (6c168b4) |
+| Sign-off | SIGNOFF PASS at both levels | bank: 23 checks pass, slack, electrical and clocks open (pending), DRC clean but failing on its stale pending row (since removed); top, on the two-pass route: 18 checks pass (among them equivalence, bench, coverage, mutants, gate-level simulation and power), routing, DRC (3,891 markers in sampled windows), LVS, slack, electrical, clocks, grid, IR, crossings, constrained and levels fail | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst (6c168b4) |
 
 ## Status
 
