@@ -40,9 +40,9 @@ and are estimates.
 | Register clock, top | skew and insertion reported | `clk` 684 ps and `axi_clk` 666 ps mean insertion, 90 ps skew at SS on the two-pass route | runs/top_route_dirty.rst (6c168b4) |
 | Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 25.9 mW (23.8 mW in SRAMs); top could not run (spare supplies, since tied) | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst |
 | Ready/grant/W reserve | 120 ps (DR-10) | ready +137.2, grant +139.2, W +194.3 ps on the two-pass route | `make ready-reserve` (6c168b4) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank`, `make scan-shift-top` (6c168b4) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank` (d2f41c0), `make scan-shift-top` (6c168b4) |
 | Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top), 28/30 and 19/20 (bank) | signoff (7c2af87) |
-| Gate-level simulation | every run from random starts | bank 24 of 24 | runs/bank_signoff_end_caps.rst (d2f41c0) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 on its final netlist | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst (6c168b4) |
 | Sign-off | SIGNOFF PASS at both levels | bank: 23 checks pass, slack, electrical and clocks open (pending), DRC clean but failing on its stale pending row (since removed); top, on the two-pass route: 18 checks pass (among them equivalence, bench, coverage, mutants, gate-level simulation and power), routing, DRC (3,891 markers in sampled windows), LVS, slack, electrical, clocks, grid, IR, crossings, constrained and levels fail | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst (6c168b4) |
 
 ## Status
@@ -72,8 +72,7 @@ reserve pass on its final netlist.
 Open: the bank's last timing, slew and clock-slew misses, a converged
 detailed route of the top and every miss that its two-pass route shows,
 flat timing and the netlist bench on a converged route, and the two ECO
-steppings. The review rows still
-open are listed in doc/design_review.rst.
+steppings. The review rows still open are listed in doc/design_review.rst.
 
 Two of the bank's mutants survive (``store_valid`` and ``store_be[10]`` held
 at 0 in the forwarding from a store that enters the buffer in the load's A
