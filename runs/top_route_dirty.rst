@@ -78,6 +78,12 @@ The own checks on the final netlists:
   chains (4,192 or 4,193 flops each) and the top's own chain of 50 flops.
 * SLVT share: 0.0% of 37,382 top cells and of 16,570 bank cells.
 * Netlist bench on both final netlists: 54.40 GB/s and 6 cycles of latency.
+* Clock report at SS: the top's ``clk`` registers at 684.2 ps mean (648.2 to
+  738.5), ``axi_clk`` at 665.7 ps, and the banks' clock pins at 547.5 ps.
+  With the bank's own 289.3 ps, the bank registers sit about 153 ps after
+  the top's, against about 100 ps at the clock tree stage. That is the
+  imbalance that the trunk was meant to remove, and it is a likely part of
+  the flat-timing misses inside ``u_bank7``.
 * DR-10 reserve: ready +137.2 ps (``u_arbiter.store_bank[1]`` to
   ``req0_ready``), grant +139.2 ps (into the store bus clock gate), W capture
   +194.3 ps, against 120 ps.

@@ -37,7 +37,7 @@ and are estimates.
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5 (sign-off routing check passes); top routed on M2-M7 in two passes, 6,428 markers left | runs/bank_signoff_end_caps.rst; runs/top_route_dirty.rst |
 | SLVT share | at most 25% per level | bank 0.0% of 16,570 cells; top 0.0% of 37,382 cells, both final netlists | `make vt-share` (6c168b4) |
 | Register clock, bank | skew and insertion reported | 289 ps mean insertion, 35 ps skew at SS; 170 ps and 34 ps at FF | `make clock-report` (c6d81da) |
-| Register clock, top | skew and insertion reported | `clk` 684 ps and `axi_clk` 666 ps mean insertion, 90 ps skew at SS on the two-pass route | runs/top_route_dirty.rst (6c168b4) |
+| Register clock, top | skew and insertion reported | `clk` registers 684 ps mean and 90 ps skew, `axi_clk` 666 ps and 5 ps, bank clock pins 548 ps (bank registers about 837 ps, 153 ps after the top's) at SS on the two-pass route | `make clock-report` (6c168b4) |
 | Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 25.9 mW (23.8 mW in SRAMs); top could not run (spare supplies, since tied) | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst |
 | Ready/grant/W reserve | 120 ps (DR-10) | ready +137.2, grant +139.2, W +194.3 ps on the two-pass route | `make ready-reserve` (6c168b4) |
 | Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank` (d2f41c0), `make scan-shift-top` (6c168b4) |
