@@ -45,6 +45,16 @@ if {$stage >= 5} {
 # TIMING VIEW
 write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
 
+# REGISTER LATENCY
+# The view's clock tree paths give the shortest and the longest path from the clock pin, and the shortest ends at a clock gate, well ahead of the registers. The mean arrival at the registers, from the clock pin without a driving cell, is written beside the view for a top that balances its own registers to it. A block without a tree gives 0.
+set file [open $out/${design}_$view.latency w]
+if {$stage >= 4} {
+  puts $file [format "%.1f" [mean_clock_arrival clk $view]]
+} else {
+  puts $file 0.0
+}
+close $file
+
 # Without a tree the clock is ideal and the arcs start at the registers' clock pins. OpenSTA still writes clock tree paths, taken from the bare clock net, and a top that reads the view with ideal clocks subtracts them from every output arc. Such a view therefore goes without them.
 if {$stage < 4} {
   set file [open $out/${design}_$view.lib]

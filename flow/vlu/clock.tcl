@@ -6,18 +6,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BANK LATENCY
-# The bank's slow view states the latency from its clock pin to its registers as clock tree paths, the shortest and the longest. Their midpoint stands for the mean of the bank's registers, and the top's registers are balanced to it. A view written from a bank without a tree has no such paths and gives 0.
-set file [open $block_views/vlu_bank_SS.lib]
-set view [read $file]
+# The mean arrival at the bank's registers from its clock pin at the slow corner, which the abstract stage writes beside the slow view. The midpoint of the view's shortest and longest clock tree paths was used before; the shortest path ends at a clock gate, and that midpoint (184.6 ps) fell 17 ps short of the registers' mean (201.2 ps on the routed bank).
+set file [open $block_views/vlu_bank_SS.latency]
+set bank_latency [string trim [read $file]]
 close $file
-set bank_latencies {}
-foreach {match value} [regexp -all -inline {timing_sense : positive_unate;\s*timing_type : m(?:in|ax)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $view] {
-  lappend bank_latencies $value
-}
-if {[llength $bank_latencies]} {
-  set bank_latency [expr {([tcl::mathfunc::min {*}$bank_latencies] + [tcl::mathfunc::max {*}$bank_latencies]) / 2.0}]
-} else {
-  set bank_latency 0.0
+if {![string is double -strict $bank_latency]} {
+  utl::error FLW 67 "no bank latency in $block_views/vlu_bank_SS.latency"
 }
 utl::info FLW 60 [format "bank latency %.1f ps from its clock pin to its registers" $bank_latency]
 

@@ -59,9 +59,12 @@ set_output_delay {*}$axi -max 1180 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan
-set scan_inputs [get_ports {scan_en scan_in*}]
+# Chains 0 to 7 run through the banks on clk. Chain 8 holds the register block's axi_clk flops, so its input is timed on axi_clk.
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max 530 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
+set_input_delay {*}$axi -max 530 [get_ports {scan_in[8]}]
+set_input_delay {*}$axi -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$core -max 470 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # The tester drives the scan inputs and reads the scan outputs only while it shifts, at 10 ns, and the shift constraints time them there. In this mode nothing outside reads the scan outputs, so the paths from the chains' last registers, which run up to 700 um to the north edge, are false. The scan inputs' setup to the banks' first chain registers, as far away, is no requirement either, but their hold is kept.

@@ -11,6 +11,9 @@ $(bank_views)/vlu_bank.lef: $(bank_views)/abstract.stamp
 $(bank_views)/vlu_bank_%.lib: $(bank_views)/abstract.stamp
 	$(call run,vlu_bank,abstract_$*,VIEW=$* SOURCE=$(ABSTRACT_SOURCE) $(call openroad,abstract))
 
+# The slow view's run also writes the mean latency of the bank's registers, which the top's clock stage reads.
+$(bank_views)/vlu_bank_SS.latency: $(bank_views)/vlu_bank_SS.lib
+
 vlu_bank-abstract: $(bank_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(bank_views)/vlu_bank_$(corner).lib)
 
 # TOP LEVEL
@@ -40,7 +43,7 @@ build/vlu/scan.stamp: build/vlu/3_place.odb $(vlu_common) flow/lib/dft.tcl flow/
 build/vlu/3_scan.odb: build/vlu/scan.stamp
 	$(call run,vlu,scan,STAGE=dft $(call openroad,blocks))
 
-build/vlu/cts.stamp: build/vlu/3_scan.odb $(vlu_common) flow/lib/cts.tcl flow/vlu/clock.tcl FORCE
+build/vlu/cts.stamp: build/vlu/3_scan.odb $(vlu_common) $(bank_views)/vlu_bank_SS.latency flow/lib/cts.tcl flow/vlu/clock.tcl FORCE
 	$(stamp)
 build/vlu/4_cts.odb: build/vlu/cts.stamp
 	$(call run,vlu,cts,DATABASE=build/vlu/3_scan.odb STAGE=cts $(call openroad,blocks))
@@ -55,7 +58,7 @@ build/vlu/route.stamp: build/vlu/5_1_global_route.odb $(vlu_common) flow/lib/rou
 build/vlu/5_route.odb: build/vlu/route.stamp
 	$(call vlu_stage,route)
 
-build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)

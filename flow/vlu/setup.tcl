@@ -34,7 +34,9 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # PLACEMENT
-set place_density 0.62
+# At a target density of 0.62 the join and the result queue packed the east strip between y = 250 and 450 um to 64% of its area and 22 pins per square um, where most router markers then stood, and the first detailed-route pass took 82 minutes. The strips are less than a fifth full, so the target is 0.40, and routability-driven placement spreads what is still crowded.
+set place_density 0.40
+set place_routability 1
 set spare_cells flow/vlu/spares.tcl
 
 # CLOCK TREE
@@ -55,3 +57,7 @@ set fill_cells {}
 foreach flavour $vt_flavours {
   lappend fill_cells DECAPx10_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# ECO
+# The eco stage's settings stand in a file of their own, so that a change to them reruns that stage alone.
+source flow/vlu/eco.tcl
