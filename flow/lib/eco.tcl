@@ -3,6 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 read_db $out/5_route.odb
+source flow/lib/names.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc

@@ -38,14 +38,7 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# NET NAMES
-# insert_buffer numbers a buffer and its output net alike, and a Verilog netlist can't hold a cell and a wire of one name. Such nets take a suffix.
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-  }
-}
+source flow/lib/names.tcl
 
 # VIEWS
 # The database and the DEF are written before extraction, which rewrites the routed wires that it measures.

@@ -58,13 +58,13 @@ build/vlu/route.stamp: build/vlu/5_1_global_route.odb $(vlu_common) flow/lib/rou
 build/vlu/5_route.odb: build/vlu/route.stamp
 	$(call vlu_stage,route)
 
-build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)
 	$(call vlu_stage,eco)
 
-build/vlu/finish.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/finish.tcl FORCE
+build/vlu/finish.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/names.tcl flow/lib/finish.tcl FORCE
 	$(stamp)
 build/vlu/6_final.odb: build/vlu/finish.stamp
 	$(call vlu_stage,finish)
