@@ -3,8 +3,8 @@
 signoff_levels := vlu_bank vlu
 
 signoff: vlu_bank-gds
-	$(MAKE) vlu_bank-abstract ABSTRACT_SOURCE=build/vlu_bank/6_final.odb
-	$(MAKE) vlu-gds ABSTRACT_SOURCE=build/vlu_bank/6_final.odb
+	$(MAKE) vlu_bank-views
+	$(MAKE) vlu-gds
 	status=0; \
 	for level in $(signoff_levels); do \
 	  signoff run -j $(THREADS) signoff/$$level.toml --out build/signoff/$$level || status=1; \
@@ -19,7 +19,7 @@ signoff: vlu_bank-gds
 .PHONY: signoff
 
 # HAND-OFF VIEWS
-# The views of stepping A, from the databases that make signoff leaves. The bank's views are the ones the top was built with.
+# The views of stepping A, from the databases that make signoff leaves. The bank's views are those of the routed bank, which the top's sign-off reads.
 handoff := build/views/stepping_a
 handoff_corners := SS TT FF
 
@@ -31,7 +31,7 @@ $(handoff)/vlu_%.lib: build/vlu/6_final.odb
 	@mkdir -p $(@D)
 	$(call run,vlu,handoff_$*,VIEW=$* SOURCE=build/vlu/6_final.odb OUT=$(@D) STAGE=abstract $(call openroad,blocks))
 
-views: build/vlu/6_final.gds build/vlu_bank/6_final.gds $(handoff)/vlu.lef $(foreach corner,$(handoff_corners),$(handoff)/vlu_$(corner).lib)
+views: build/vlu/6_final.gds build/vlu_bank/6_final.gds vlu_bank-views $(handoff)/vlu.lef $(foreach corner,$(handoff_corners),$(handoff)/vlu_$(corner).lib)
 	@mkdir -p $(handoff)/vlu_bank
 	cp build/vlu/6_final.gds $(handoff)/vlu.gds
 	cp build/vlu/6_final.v $(handoff)/vlu.v
@@ -39,7 +39,7 @@ views: build/vlu/6_final.gds build/vlu_bank/6_final.gds $(handoff)/vlu.lef $(for
 	cp flow/vlu/func.sdc $(handoff)/vlu_func.sdc
 	cp flow/vlu/shift.sdc $(handoff)/vlu_shift.sdc
 	cp build/vlu_bank/6_final.gds build/vlu_bank/6_final.v build/vlu_bank/6_final.spef $(handoff)/vlu_bank/
-	cp $(bank_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(bank_views)/vlu_bank_$(corner).lib) $(handoff)/vlu_bank/
+	cp $(final_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(final_views)/vlu_bank_$(corner).lib) $(handoff)/vlu_bank/
 	cp flow/vlu_bank/func.sdc $(handoff)/vlu_bank/vlu_bank_func.sdc
 	cp flow/vlu_bank/shift.sdc $(handoff)/vlu_bank/vlu_bank_shift.sdc
 	ls -l $(handoff) $(handoff)/vlu_bank

@@ -65,7 +65,7 @@ scan-shift-bad:
 # Each reads the sign-off output folder of a level (layout/final.v, layout/final.odb, parasitics/SS.spef and FF.spef) and the bank's timing views. Missing inputs fail.
 TOP_SIGNOFF ?= build/signoff/vlu
 BANK_SIGNOFF ?= build/signoff/vlu_bank
-BANK_VIEWS ?= build/vlu/views
+BANK_VIEWS ?= build/vlu_bank/views
 MEASURE_THREADS := 2
 flat_sta = sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit
 

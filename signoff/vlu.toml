@@ -10,8 +10,8 @@ gds = "build/vlu/6_final.gds"
 # The bank is a hardened block, read by its abstract and its timing view for each corner and simulated as its RTL.
 [[macro]]
 name = "vlu_bank"
-lef = "build/vlu/views/vlu_bank.lef"
-lib = { slow = "build/vlu/views/vlu_bank_SS.lib", typical = "build/vlu/views/vlu_bank_TT.lib", fast = "build/vlu/views/vlu_bank_FF.lib" }
+lef = "build/vlu_bank/views/vlu_bank.lef"
+lib = { slow = "build/vlu_bank/views/vlu_bank_SS.lib", typical = "build/vlu_bank/views/vlu_bank_TT.lib", fast = "build/vlu_bank/views/vlu_bank_FF.lib" }
 gds = "build/vlu_bank/6_final.gds"
 model = ["rtl/vlu_bank.sv"]
 

@@ -1,6 +1,6 @@
 # BANK VIEWS
-# The top reads the bank as an abstract and one timing view a corner, each written in a session of its own. They come from the placed bank until a routed one exists: make ABSTRACT_SOURCE=build/vlu_bank/6_final.odb.
-ABSTRACT_SOURCE ?= build/vlu_bank/3_place.odb
+# The top reads the bank as an abstract and one timing view a corner, each written in a session of its own. The top is built against the views of the bank's clock tree stage, which exist hours before the bank is routed, so that both levels can be built side by side. The bank's pins and outline are fixed at its floorplan, and its ports are registered, so the routed bank moves only its port arcs by a few picoseconds.
+ABSTRACT_SOURCE ?= build/vlu_bank/4_cts.odb
 bank_views := build/vlu/views
 bank_corners := SS TT FF
 
@@ -15,6 +15,20 @@ $(bank_views)/vlu_bank_%.lib: $(bank_views)/abstract.stamp
 $(bank_views)/vlu_bank_SS.latency: $(bank_views)/vlu_bank_SS.lib
 
 vlu_bank-abstract: $(bank_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(bank_views)/vlu_bank_$(corner).lib)
+
+# SIGN-OFF VIEWS
+# The top's sign-off, its flat timing and the hand-off read the views of the routed bank.
+final_views := build/vlu_bank/views
+final_source := build/vlu_bank/6_final.odb
+
+$(final_views)/abstract.stamp: $(final_source) flow/lib/abstract.tcl flow/lib/platform.tcl flow/lib/report.tcl flow/vlu_bank/setup.tcl flow/vlu_bank/func.sdc FORCE
+	$(stamp)
+$(final_views)/vlu_bank.lef: $(final_views)/abstract.stamp
+	$(call run,vlu_bank,abstract_lef,VIEW=lef SOURCE=$(final_source) $(call openroad,abstract))
+$(final_views)/vlu_bank_%.lib: $(final_views)/abstract.stamp
+	$(call run,vlu_bank,abstract_$*,VIEW=$* SOURCE=$(final_source) $(call openroad,abstract))
+
+vlu_bank-views: $(final_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(final_views)/vlu_bank_$(corner).lib)
 
 # TOP LEVEL
 # The top's file list leaves out the bank's own module, which synthesis takes as a black box from the bank's timing view. Only the bank's ports matter there, so a new view alone does not start synthesis again.
@@ -109,4 +123,4 @@ vlu-image:
 vlu-clean:
 	rm -rf build/vlu
 
-.PHONY: vlu vlu_bank-abstract $(addprefix vlu-,synth floorplan place scan cts grt route eco finish gds early early-synth image clean)
+.PHONY: vlu vlu_bank-abstract vlu_bank-views $(addprefix vlu-,synth floorplan place scan cts grt route eco finish gds early early-synth image clean)
