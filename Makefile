@@ -70,7 +70,7 @@ build/$(1)/cts.stamp: build/$(1)/3_scan.odb $$($(1)_common) flow/lib/cts.tcl flo
 build/$(1)/4_cts.odb: build/$(1)/cts.stamp
 	$$(call run,$(1),cts,DATABASE=build/$(1)/3_scan.odb $$(call openroad,cts))
 
-build/$(1)/grt.stamp: build/$(1)/4_cts.odb $$($(1)_common) flow/lib/grt.tcl FORCE
+build/$(1)/grt.stamp: build/$(1)/4_cts.odb $$($(1)_common) flow/lib/grt.tcl flow/lib/clock_slew.tcl FORCE
 	$$(stamp)
 build/$(1)/5_1_global_route.odb: build/$(1)/grt.stamp
 	$$(call run,$(1),grt,$$(call openroad,grt))
@@ -81,7 +81,7 @@ build/$(1)/5_route.odb: build/$(1)/route.stamp
 	$$(call run,$(1),route,$$(call openroad,route))
 
 # The ECO stage repairs slew, clock slew, setup and hold on extracted wires where a level sets eco_repair, and routes only the nets that it changed.
-build/$(1)/eco.stamp: build/$(1)/5_route.odb $$($(1)_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
+build/$(1)/eco.stamp: build/$(1)/5_route.odb $$($(1)_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
 	$$(stamp)
 build/$(1)/5_2_eco.odb: build/$(1)/eco.stamp
 	$$(call run,$(1),extract,$$(call openroad,extract))

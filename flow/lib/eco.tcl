@@ -4,6 +4,7 @@ source flow/lib/report.tcl
 
 read_db $out/5_route.odb
 source flow/lib/names.tcl
+source flow/lib/clock_slew.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc
@@ -40,41 +41,7 @@ if {![info exists eco_repair]} {
 }
 if {$eco_repair} {
   # CLOCK SLEW
-  # Sign-off limits the slew at register clock pins to 60 ps at the typical corner, which the tree builder does not see. A leaf driver over 56 ps there moves up one buffer size a round.
-  set clock_buffers {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  for {set round 1} {$round <= 3} {incr round} {
-    set drivers {}
-    foreach pin [all_registers -clock_pins] {
-      utl::redirectStringBegin
-      report_slews -scenes TT -digits 2 $pin
-      set text [utl::redirectStringEnd]
-      if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-        utl::error FLW 72 "no slew at [get_full_name $pin]: $text"
-      }
-      if {max($rise, $fall) > 56.0} {
-        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-        if {[lsearch -exact $drivers [get_full_name $driver]] < 0} {
-          lappend drivers [get_full_name $driver]
-        }
-      }
-    }
-    if {$drivers eq ""} {
-      break
-    }
-    foreach driver $drivers {
-      if {![regexp {^(BUFx[0-9]+f?)_(.*)$} [get_property [get_cells $driver] ref_name] -> size suffix]} {
-        utl::warn FLW 74 "clock slew: $driver is no buffer"
-        continue
-      }
-      set next [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $size] + 1}]]
-      if {$next eq ""} {
-        utl::warn FLW 73 "clock slew: $driver is already the largest buffer"
-        continue
-      }
-      utl::info FLW 71 "clock slew: $driver from $size to $next"
-      replace_cell [get_cells $driver] ${next}_$suffix
-    }
-  }
+  repair_clock_slew TT 56.0
 
   # REPAIR
   repair_design -slew_margin 10 -cap_margin 10

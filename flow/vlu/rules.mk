@@ -62,7 +62,7 @@ build/vlu/cts.stamp: build/vlu/3_scan.odb $(vlu_common) $(bank_views)/vlu_bank_S
 build/vlu/4_cts.odb: build/vlu/cts.stamp
 	$(call run,vlu,cts,DATABASE=build/vlu/3_scan.odb STAGE=cts $(call openroad,blocks))
 
-build/vlu/grt.stamp: build/vlu/4_cts.odb $(vlu_common) flow/lib/grt.tcl FORCE
+build/vlu/grt.stamp: build/vlu/4_cts.odb $(vlu_common) flow/lib/grt.tcl flow/lib/clock_slew.tcl FORCE
 	$(stamp)
 build/vlu/5_1_global_route.odb: build/vlu/grt.stamp
 	$(call vlu_stage,grt)
@@ -72,7 +72,7 @@ build/vlu/route.stamp: build/vlu/5_1_global_route.odb $(vlu_common) flow/lib/rou
 build/vlu/5_route.odb: build/vlu/route.stamp
 	$(call vlu_stage,route)
 
-build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)
