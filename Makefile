@@ -70,7 +70,7 @@ build/$(1)/cts.stamp: build/$(1)/3_scan.odb $$($(1)_common) flow/lib/cts.tcl flo
 build/$(1)/4_cts.odb: build/$(1)/cts.stamp
 	$$(call run,$(1),cts,DATABASE=build/$(1)/3_scan.odb $$(call openroad,cts))
 
-build/$(1)/grt.stamp: build/$(1)/4_cts.odb $$($(1)_common) flow/lib/grt.tcl flow/lib/clock_slew.tcl FORCE
+build/$(1)/grt.stamp: build/$(1)/4_cts.odb $$($(1)_common) flow/lib/grt.tcl FORCE
 	$$(stamp)
 build/$(1)/5_1_global_route.odb: build/$(1)/grt.stamp
 	$$(call run,$(1),grt,$$(call openroad,grt))

@@ -30,13 +30,16 @@ set file [open $out/${design}_$view.sdc w]
 puts -nonewline $file $text
 close $file
 
-# A database from the clock tree stage on has a built tree, and one from the route stage on has wires to extract.
+# A database from the clock tree stage on has a built tree, one from global route has the router's guides, and one from detailed route on has wires to extract.
+# Placement estimates put the bank's register clock 82 ps later at SS than its routed tree, so the top is built against the global route rather than the clock tree stage.
 set stage [lindex [split [file tail $source] _] 0]
 if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 read_constraints $out/${design}_$view.sdc
-if {$stage >= 5} {
+if {[string match 5_1_* [file tail $source]]} {
+  estimate_parasitics -global_routing
+} elseif {$stage >= 5} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

@@ -1,7 +1,6 @@
-set corners {SS TT FF}
+set corners {SS FF}
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
-source flow/lib/clock_slew.tcl
 
 read_db $out/4_cts.odb
 source $platform/setRC.tcl
@@ -20,8 +19,7 @@ report_stage global_route_before_repair
 
 # REPAIR ON ROUTED WIRES
 # Routed wires are longer than placed estimates. Cells that repair adds or resizes are legalized and the whole design is routed again: an incremental route after the hold repair spent over ten minutes dropping the clock's spacing rule net by net.
-# The bank's first detailed route ended 12 ps slower than its global route on scan-enable paths and put long nets up to 15% over the slew limit, so repair keeps margins of 15 ps and 20% against the detours. The clock slew at TT keeps 4 ps below its limit.
-repair_clock_slew TT 56.0
+# The bank's first detailed route ended 12 ps slower than its global route on scan-enable paths and put long nets up to 15% over the slew limit, so repair keeps margins of 15 ps and 20% against the detours.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 15 -skip_last_gasp
 unset_dont_use $hold_cells

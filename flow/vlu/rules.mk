@@ -1,6 +1,6 @@
 # BANK VIEWS
-# The top reads the bank as an abstract and one timing view a corner, each written in a session of its own. The top is built against the views of the bank's clock tree stage, which exist hours before the bank is routed, so that both levels can be built side by side. The bank's pins and outline are fixed at its floorplan, and its ports are registered, so the routed bank moves only its port arcs by a few picoseconds.
-ABSTRACT_SOURCE ?= build/vlu_bank/4_cts.odb
+# The top reads the bank as an abstract and one timing view a corner, each written in a session of its own. The top is built against the views of the bank's global route, which exist hours before the bank's detailed route ends, so that both levels can be built side by side. The bank's pins and outline are fixed at its floorplan, and its ports are registered, so the routed bank moves its port arcs by only a few picoseconds.
+ABSTRACT_SOURCE ?= build/vlu_bank/5_1_global_route.odb
 bank_views := build/vlu/views
 bank_corners := SS TT FF
 
@@ -62,7 +62,7 @@ build/vlu/cts.stamp: build/vlu/3_scan.odb $(vlu_common) $(bank_views)/vlu_bank_S
 build/vlu/4_cts.odb: build/vlu/cts.stamp
 	$(call run,vlu,cts,DATABASE=build/vlu/3_scan.odb STAGE=cts $(call openroad,blocks))
 
-build/vlu/grt.stamp: build/vlu/4_cts.odb $(vlu_common) flow/lib/grt.tcl flow/lib/clock_slew.tcl FORCE
+build/vlu/grt.stamp: build/vlu/4_cts.odb $(vlu_common) flow/lib/grt.tcl FORCE
 	$(stamp)
 build/vlu/5_1_global_route.odb: build/vlu/grt.stamp
 	$(call vlu_stage,grt)
