@@ -96,7 +96,10 @@ from registers. The bank is instantiated without parameters.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, synchronized and registered by the top.
+     - Synchronous reset, synchronized and registered by the top. The bank
+       registers it once more and ignores the commands of every edge whose
+       registered copy is low, which includes the first edge that samples
+       ``rst_n`` high.
    * - ``load_valid``, ``load_row``, ``load_rotate``
      - in
      - 1, 8, 5

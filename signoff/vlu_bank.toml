@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, and the RTL ties scan_out low"
+
+[[extra_bench]]
+top = "vlu_bank_tb"
+files = ["tb/vlu_bank_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2"]
