@@ -17,10 +17,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/$level/clock.tcl
 
 # CONSTRAINTS ON THE BUILT TREE
-# Port budgets count from the tree's mean arrival, so the SDC is read again now that the tree exists.
+# Port budgets count from the register whose clock arrives nearest the mean when the SDC is read. The SDC is therefore read again once the tree and its wires exist.
 set ::clock_tree_built 1
-read_constraints flow/$level/func.sdc
 estimate_parasitics -placement
+read_constraints flow/$level/func.sdc
 
 # TIMING REPAIR
 repair_timing -setup -skip_last_gasp

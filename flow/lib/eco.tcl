@@ -7,14 +7,15 @@ source flow/lib/names.tcl
 source flow/lib/clock_slew.tcl
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_constraints flow/$level/func.sdc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # EXTRACTED WIRES
+# The SDC follows the parasitics, so that the port budgets' reference register is chosen on the extracted wires.
 foreach corner $corners {
   read_spef -corner $corner $out/5_route.spef
 }
+read_constraints flow/$level/func.sdc
 report_stage route_extracted
 
 # STATE BEFORE REPAIR
