@@ -24,12 +24,12 @@ and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -1.5 ps on three scan-enable gating checks, every other endpoint met | runs/bank_signoff_end_caps.rst (d2f41c0) |
+| Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -0.44 ps on four scan-enable paths, every other endpoint met | runs/bank_route_margins.rst (18624b7) |
 | Core clock, top | the same | -31.3 ps at SS on 42 endpoints (register read data into `axi_clk`), on a route stopped after two passes with 6,428 router markers; -6.2 ps at global route | runs/top_route_dirty.rst (6c168b4); runs/top_cts_trunk.rst (3305402) |
 | Hold at FF | met at both levels | bank +5.3 ps; top -20.4 ps at FF and -26.1 ps at SS on the two-pass route | runs/bank_signoff_end_caps.rst (d2f41c0); runs/top_route_dirty.rst (6c168b4) |
 | Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL; 54.40 GB/s on the final netlists of both levels | signoff bench (25722c7); `make netlist-bench` (6c168b4) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
-| Bank utilization | 47% | 45.9% at placement; 52.4% routed, with taps, repair and tree | runs/bank_place.rst (abb7cfd); runs/bank_signoff_first.rst |
+| Bank utilization | 47% | 45.9% at placement; 52.5% routed, with taps, repair and the trees (listed miss) | runs/bank_place.rst (abb7cfd); runs/bank_route_margins.rst (18624b7) |
 | Bank aspect | about 1.8:1 | 1.79:1 (core 136.57 x 76.14 um) | runs/bank_signoff_first.rst |
 | Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | runs/top_place.rst (3974dd4) |
 | Channels | at most 12 um | 10.02 um | runs/top_place.rst (3974dd4) |
