@@ -58,7 +58,7 @@ foreach line $lines {
   } elseif {$inside && [regexp {^\*(CAP|CONN)} $line]} {
     set section other
   }
-  if {$inside && $section eq "res" && [regexp {^([0-9]+) (\S+) (\S+) (\S+)$} $line -> index from to ohms]} {
+  if {$inside && $section eq "res" && [regexp {^([0-9]+) (\S+) (\S+) (\S+)\s*$} $line -> index from to ohms]} {
     if {$node eq "" || [plain $from] eq $node || [plain $to] eq $node} {
       set line "$index $from $to [expr {$ohms * $action}]"
       incr changed
