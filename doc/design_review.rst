@@ -120,9 +120,9 @@ until its test or run passes.
        bits are registered again beside the arbiter.
      - ready-path slack script (``make ready-reserve``) on stepping A,
        stepping-B sign-off run
-     - open: on the top routed in two passes, ready +137.2 ps, grant
-       +139.2 ps and W capture +194.3 ps; a converged route and stepping B
-       are still to run
+     - open: on the top routed in four passes, ready +108.8 ps (short of
+       120 ps), grant +163.7 ps and W capture +172.8 ps; a converged route
+       and stepping B are still to run
    * - SR-1
      - A load to X waits while loads to another row win its bank. A later
        store to X enters the store buffer, and when the load issues the row
@@ -171,10 +171,10 @@ until its test or run passes.
      - The top-level sign-off configuration loads each bank instance with
        the measured total power of a bank, and the IR report must show it.
      - static IR report of the top-level sign-off run
-     - open: the bank's own run gives 25.9 mW a bank (23.8 mW in its
-       SRAMs) and 0.43% drop, which the top's run takes for each copy; the
-       top's first IR run stopped on the spare gates' untied supply pins,
-       which finish now ties
+     - open: the top's IR run counts each bank at the 25.94 mW of the
+       bank's own run (224.8 mW in all) and reads VDD 1.86% and VSS 6.43%,
+       the worst at a repair buffer in a channel between two banks; the
+       bank reads 0.44%
    * - MC-1
      - Found by the issue model. A port-1 load B waits in issue register 1,
        older than a fill and a store to its half-line. A younger 512-bit load

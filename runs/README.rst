@@ -166,6 +166,28 @@ committed scripts and RTL made the run.
      - 6,428 router markers
      - 93,323 cells and banks
      - `top_route_dirty.rst`_
+   * - bank rebuilt with repair margins, whole sign-off
+     - 18624b7
+     - ``vlu_bank``
+     - GDS, sign-off run
+     - -0.44 (sign-off)
+     - -1.3 (sign-off)
+     - -1.5 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 judged DRC
+     - 5,456 design
+     - `bank_route_margins.rst`_
+   * - top spread placement, four-pass route, whole sign-off
+     - 18624b7
+     - ``vlu``
+     - GDS, sign-off run
+     - -27.8 (sign-off)
+     - -225.2 (sign-off)
+     - -48.5 (sign-off, FF)
+     - 0
+     - 742 router markers, 2,135 judged DRC
+     - 93,506 cells and banks
+     - `top_route_spread.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -179,3 +201,5 @@ committed scripts and RTL made the run.
 .. _bank_eco_first.rst: bank_eco_first.rst
 .. _bank_signoff_end_caps.rst: bank_signoff_end_caps.rst
 .. _top_route_dirty.rst: top_route_dirty.rst
+.. _bank_route_margins.rst: bank_route_margins.rst
+.. _top_route_spread.rst: top_route_spread.rst

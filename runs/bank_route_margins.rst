@@ -87,3 +87,13 @@ clock at 201.2 ps at SS from the clock pin without a driving cell. The views
 of its global route, which the top is built against, put it at 287.9 ps.
 Placement and global-route estimates of the clock wires are that much slower
 than the extracted wires.
+
+The eco stage with its repairs on was tried on a copy of this routed
+database at 6 threads, with the resistance-aware incremental route. Repair
+upsized one leaf clock buffer, buffered 10 slew nets, cloned 4 cells for
+setup and inserted 33 hold buffers, and 49 nets lost their wires. The router
+stopped once on DRT-1231 at ``store_data_q[117]``, which lost its wires too.
+Its passes over the whole die took 6.5 minutes each and left 1,791 and then
+1,079 markers. The run was stopped in its third pass to give the cores to the
+top's detailed route, so whether it converges is not known, and the repairs
+stay off.

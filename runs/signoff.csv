@@ -3,19 +3,19 @@ vlu,bench_load_gbps,54.4
 vlu,bench_load_latency_cycles,6
 vlu,bench_workload_from_ns,763.8
 vlu,bench_workload_to_ns,2175
-vlu,cell_area_um2,6017.92
+vlu,cell_area_um2,6200.79
 vlu,core_area_um2,152753
 vlu,die_area_um2,154789
 vlu,excepted_endpoints,26
 vlu,exceptions,8
-vlu,hold_slack_ns,-0.026109
+vlu,hold_slack_ns,-0.049845
 vlu,max_delays_ns,1.176
 vlu,period_ns,1.176
-vlu,power_mw,14.4852
-vlu,setup_slack_ns,-0.031323
+vlu,power_mw,224.754
+vlu,setup_slack_ns,-0.027762
 vlu,synth_cells,24130
 vlu,timed_endpoints,42014
-vlu,wire_length_um,1.16342e+06
+vlu,wire_length_um,1.42252e+06
 vlu_bank,bench_load_gbps,54.4
 vlu_bank,bench_load_latency_cycles,6
 vlu_bank,bench_workload_from_ns,763.8
