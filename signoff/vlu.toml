@@ -1,5 +1,9 @@
 include = "signoff/vlu.limits.toml"
 design = "design.json"
+
+# The routed bank's views by default. The early checks read the views that the top is built with.
+[vars]
+bank_views = "build/vlu_bank/views"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
@@ -10,8 +14,8 @@ gds = "build/vlu/6_final.gds"
 # The bank is a hardened block, read by its abstract and its timing view for each corner and simulated as its RTL.
 [[macro]]
 name = "vlu_bank"
-lef = "build/vlu_bank/views/vlu_bank.lef"
-lib = { slow = "build/vlu_bank/views/vlu_bank_SS.lib", typical = "build/vlu_bank/views/vlu_bank_TT.lib", fast = "build/vlu_bank/views/vlu_bank_FF.lib" }
+lef = "$bank_views/vlu_bank.lef"
+lib = { slow = "$bank_views/vlu_bank_SS.lib", typical = "$bank_views/vlu_bank_TT.lib", fast = "$bank_views/vlu_bank_FF.lib" }
 gds = "build/vlu_bank/6_final.gds"
 model = ["rtl/vlu_bank.sv"]
 

@@ -112,9 +112,9 @@ vlu: vlu-gds
 
 # Constraints and taps on the placed top, and on its synthesized netlist.
 vlu-early: build/vlu/3_place.odb $(vlu_views)
-	signoff run -j $(THREADS) signoff/vlu.toml --early build/vlu/3_place.odb --out build/signoff_early_vlu
+	signoff run -j $(THREADS) signoff/vlu.toml --early build/vlu/3_place.odb -D bank_views=$(bank_views) --out build/signoff_early_vlu
 vlu-early-synth: build/vlu/1_synth.v $(vlu_views)
-	signoff run -j $(THREADS) signoff/vlu.toml --early build/vlu/1_synth.v --out build/signoff_early_vlu_synth
+	signoff run -j $(THREADS) signoff/vlu.toml --early build/vlu/1_synth.v -D bank_views=$(bank_views) --out build/signoff_early_vlu_synth
 
 vlu-image:
 	@mkdir -p build/vlu/reports build/vlu/logs
