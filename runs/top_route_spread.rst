@@ -191,7 +191,11 @@ Causes, as far as they are read:
   bank's global-route views, whose clock is 87 ps slower than the routed
   bank's, so at sign-off the bank outputs arrive that much earlier. The FF
   views give 246.4 ps from clk to ``scan_out[3]`` in the global-route view
-  and 160.8 ps in the routed one, at the smallest load and slew.
+  and 160.8 ps in the routed one, at the smallest load and slew. Flat
+  timing with the banks' own netlists and parasitics (``make flat-timing``)
+  reads only -2.8 ps of hold in the top and -5.4 ps inside ``u_bank4`` at
+  FF, so the routed views' output arcs are earlier than the bank in place.
+  Why is not yet known.
 * Setup. The request inputs into the arbiter, as after the clock tree, with
   the derate spread between the reference register and the capturing one.
 * DRC and router markers. Nearly all are width and bend rules of M4 to M7
@@ -208,3 +212,20 @@ Causes, as far as they are read:
 Equivalence, gate-level simulation (24 of 24), bench, coverage, mutants,
 structure, placement, macros, corners, parasitics, power, exceptions, the
 SDC checks and the RTL match passed.
+
+Own checks on the final netlists and parasitics:
+
+* Flat timing: setup -27.8 ps at SS on 24 endpoints (the same arbiter
+  inputs; -8.6 ps inside the banks), hold -5.4 ps at FF on 27 endpoints
+  (inside ``u_bank4``; -2.8 ps in the top), shift as func.
+* Scan shift: 9 of 9 chains, 4,192 or 4,193 flops through each bank and
+  50 in the top's own chain.
+* SLVT share: 0.0% of 39,192 top cells and of 16,621 bank cells.
+* Netlist bench on both final netlists: 54.40 GB/s and 6 cycles.
+* Clock report: ``clk`` registers 659.9 ps mean and 86.7 ps skew at SS, the
+  bank clock pins 416.5 ps, so with the routed bank's 201.2 ps the bank
+  registers sit about 42 ps before the top's.
+* Ready reserve (DR-10): ready +108.8 ps, short of 120 ps, grant +163.7 ps,
+  W capture +172.8 ps. Its bad twin made its broken copy (-766.7 ps) but
+  fails as a whole, since it also expects the unchanged ready group to pass.
+* Floorplan check on the final top: every item passes.

@@ -27,6 +27,7 @@ and are estimates.
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -0.44 ps on four scan-enable paths, every other endpoint met | runs/bank_route_margins.rst (18624b7) |
 | Core clock, top | the same | -27.8 ps at SS on 23 endpoints (request inputs into the arbiter), on a route stopped after four passes with 742 router markers | runs/top_route_spread.rst (18624b7) |
 | Hold at FF | met at both levels | bank -1.5 ps at FF on one scan path; top -48.5 ps at FF and -49.8 ps at SS (bank outputs into the top's registers) | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
+| Flat timing | own script, both levels' netlists and parasitics | setup -27.8 ps at SS (arbiter inputs), hold -5.4 ps at FF inside `u_bank4` and -2.8 ps in the top | `make flat-timing` (18624b7) |
 | Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL; 54.40 GB/s on the final netlists of both levels | signoff bench (25722c7); `make netlist-bench` (18624b7) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% | 45.9% at placement; 52.5% routed, with taps, repair and the trees (listed miss) | runs/bank_place.rst (abb7cfd); runs/bank_route_margins.rst (18624b7) |
@@ -71,8 +72,8 @@ it after four passes (43 minutes at 14 threads) with 742 router markers,
 678 of them on the clock trunk's double-width wires. That database went
 through finish, GDS and the whole sign-off run (runs/top_route_spread.rst).
 Its misses are listed in signoff/pending with their causes. The largest are
-hold at the bank outputs (-49.8 ps), which comes from the 87 ps gap between
-the bank's estimated and extracted clock, the width rules that the double
+hold at the bank outputs (-49.8 ps, where flat timing with the banks' own
+netlists reads -2.8 ps in the top), the width rules that the double
 trunk width breaks on M4 to M7, the scan-enable trunk's slew and the VSS drop
 in a channel between two banks. The scan shift, the SLVT share, the netlist
 bench and the clock report pass on its final netlists, and the ready reserve
