@@ -44,7 +44,7 @@ and are estimates.
 | Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank`, `make scan-shift-top` (18624b7) |
 | Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top); bank 30/30 and 20/20 with the bank-level bench, 93.3% and 95.0% by the design's own bench | signoff (7c2af87); runs/bank_route_margins.rst (18624b7) |
 | Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 on its final netlist | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
-| Sign-off | SIGNOFF PASS at both levels | bank: 24 checks pass, slack fails (hold -1.5 ps, new), setup and slew open (pending); top, on the four-pass route: 19 checks pass (among them equivalence, bench, coverage, mutants, gate-level simulation, crossings and power), routing shorts and VSS IR drop fail, DRC (2,135 markers in sampled windows), LVS (6 shorts), slack, clocks, electrical and levels open | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
+| Sign-off | SIGNOFF PASS at both levels | bank: 24 checks pass, setup and slew open; the run failed on a new hold miss (-1.5 ps) and on the stale clock-slew row, and both are now dealt with in signoff/pending; top, on the four-pass route: 19 checks pass (among them equivalence, bench, coverage, mutants, gate-level simulation, crossings and power), routing shorts and VSS IR drop fail, DRC (2,135 markers in sampled windows), LVS (6 shorts), slack, clocks, electrical and levels open | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
 
 ## Status
 
@@ -115,7 +115,8 @@ Other targets: `make <level>-<stage>` for the stages synth, floorplan,
 place, scan, cts, grt, route, eco, finish and gds, `make <level>-image`,
 `make check-floorplan LEVEL=<level>`, `make four-state`, `make scan-shift-bank`,
 `make flat-timing`, `make vt-share`, `make clock-report`, `make ready-reserve`,
-`make netlist-bench` (each with a `-bad` twin), `make model`, `make signoff`
+`make netlist-bench` (each with a `-bad` twin), `make model`, `make signoff`,
+`make vlu_bank-views` (the routed bank's views, which the top's sign-off reads)
 and `make views` (the hand-off views of stepping A).
 `build/` is where every result goes; it may be a link to a cache folder.
 
