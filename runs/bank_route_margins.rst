@@ -88,12 +88,29 @@ of its global route, which the top is built against, put it at 287.9 ps.
 Placement and global-route estimates of the clock wires are that much slower
 than the extracted wires.
 
-The eco stage with its repairs on was tried on a copy of this routed
-database at 6 threads, with the resistance-aware incremental route. Repair
-upsized one leaf clock buffer, buffered 10 slew nets, cloned 4 cells for
-setup and inserted 33 hold buffers, and 49 nets lost their wires. The router
-stopped once on DRT-1231 at ``store_data_q[117]``, which lost its wires too.
-Its passes over the whole die took 6.5 minutes each and left 1,791 and then
-1,079 markers. The run was stopped in its third pass to give the cores to the
-top's detailed route, so whether it converges is not known, and the repairs
-stay off.
+The eco stage with its repairs on was tried twice on a copy of this routed
+database, with the resistance-aware incremental route. Repair upsized one
+leaf clock buffer, buffered 10 slew nets, cloned 4 cells for setup and
+inserted 33 hold buffers, and 49 nets lost their wires. The router stopped
+once on DRT-1231 at ``store_data_q[117]``, which lost its wires too. The first
+try, at 6 threads, was stopped after two passes to give the cores to the top.
+The second, at 12 threads, ran the route to its end. The markers fell from
+1,791 to 783 in ten passes of about 3.5 minutes and then stayed at 783 for
+55 passes:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 1791.
+   [INFO DRT-0199]   Number of violations = 1079.
+   ...
+   [INFO DRT-0199]   Number of violations = 783.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO FLW-0076] eco: clean-up round 1 routes 356 nets again
+   [INFO DRT-0199]   Number of violations = 6419.
+
+Of the 783, 225 are M4 shorts, 161 M4 end-of-line keep-outs and 44 V4 cut
+spacing markers, and 72 involve VDD or VSS. The clean-up round that followed
+took 356 nets off and began again at 6,419 markers, and the run was stopped
+there. The eco stage's incremental route therefore does not converge on the
+bank, and its repairs stay off. The small misses left are better met by the
+margins of the global-route repair than by repair after detailed route.

@@ -56,9 +56,9 @@ gate-level simulation, IR drop and the clock slew. Setup (-0.44 ps), hold
 (-1.5 ps at FF on one scan path) and slew (7 pins) stay open in
 signoff/pending. The flow has an eco stage that repairs on extracted wires and
 routes only the changed nets. Its repairs are off: the first run slowed the
-scan-enable trunk (runs/bank_eco_first.rst), and a later run with the
-resistance-aware incremental route was stopped after two route passes
-(1,791 and 1,079 markers), before it had shown that it converges.
+scan-enable trunk (runs/bank_eco_first.rst), and with the resistance-aware
+incremental route the bank's route stalled at 783 markers for 55 passes
+(runs/bank_route_margins.rst).
 
 The top is built with the planned clock trunk and spine, the reset budgets
 counted from the clock pin, and 248 spare cells beside the arbiter and the
