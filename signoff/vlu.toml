@@ -1,10 +1,10 @@
 include = "signoff/vlu.limits.toml"
 design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
 
 # The routed bank's views by default. The early checks read the views that the top is built with.
 [vars]
 bank_views = "build/vlu_bank/views"
-related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/vlu/1_synth.v"

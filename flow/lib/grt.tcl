@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 pin_access
 global_route -verbose -resistance_aware -congestion_report_file $out/reports/route_congestion.rpt
 estimate_parasitics -global_routing
-# The port budgets' reference register is chosen again on the routed wires. Chosen without them, it was a register under the join's gated tree that the wires make 100 ps later than the mean, which moved every input budget of the top 100 ps later.
+# The port budgets' reference register is chosen again on the routed wires, so that it sits near the mean arrival under the same parasitics that repair times.
 read_constraints flow/$level/func.sdc
 report_stage global_route_before_repair
 
