@@ -25,13 +25,9 @@ read_constraints flow/$level/func.sdc
 # TIMING REPAIR
 repair_timing -setup -skip_last_gasp
 unset_dont_use $hold_cells
-# A level whose functional constraints hold the scan enable names it in hold_free_inputs. Hold is then repaired with it free, so that the shift paths into the scan inputs get their buffers with the functional ones, and the case analysis is restored afterwards.
-if {[info exists hold_free_inputs]} {
-  unset_case_analysis [get_ports $hold_free_inputs]
-}
-repair_timing -hold -hold_margin $hold_margin
-if {[info exists hold_free_inputs]} {
-  set_case_analysis 0 [get_ports $hold_free_inputs]
+# Hold is repaired with the scan inputs free, so that the shift paths into the scan inputs get their buffers with the functional ones.
+repair_with_free_inputs {
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # LEGALIZATION

@@ -52,9 +52,11 @@ set flop_enables [lmap pin $flop_enables {if {[string match ICG* [get_property [
 buffer_tree [get_full_name $enable_net] $flop_enables {BUFx6f_ASAP7_75t_L 16 BUFx12f_ASAP7_75t_L 16}
 
 # ELECTRICAL REPAIR
-# Each scan flop is wider than the flop it replaced.
+# Each scan flop is wider than the flop it replaced. The scan inputs are free during repair, so that the enable's own nets are sized: held constant, the top's enable net ran 5.95 ns of slew to its 59 loads after routing.
 estimate_parasitics -placement
-repair_design
+repair_with_free_inputs {
+  repair_design
+}
 
 # LEGALIZATION
 detailed_placement

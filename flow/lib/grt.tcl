@@ -21,11 +21,15 @@ report_stage global_route_before_repair
 
 # REPAIR ON ROUTED WIRES
 # Routed wires are longer than placed estimates. Cells that repair adds or resizes are legalized and the whole design is routed again: an incremental route after the hold repair spent over ten minutes dropping the clock's spacing rule net by net.
-# The bank's first detailed route ended 12 ps slower than its global route on scan-enable paths and put long nets up to 15% over the slew limit, so repair keeps margins of 15 ps and 20% against the detours.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 15 -skip_last_gasp
+# Repair keeps the level's margins (route_margins in its setup) against the detours of detailed routing. The scan inputs are free for the electrical and hold repairs, as at the clock tree stage.
+repair_with_free_inputs {
+  repair_design -slew_margin [dict get $route_margins slew] -cap_margin 10
+}
+repair_timing -setup -setup_margin [dict get $route_margins setup] -skip_last_gasp
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_with_free_inputs {
+  repair_timing -hold -hold_margin [dict get $route_margins hold]
+}
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -35,3 +35,14 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1
   utl::redirectFileEnd
 }
+
+# Run a repair with a level's scan inputs free. A level whose functional constraints hold the scan enable names it in repair_free_inputs; the constant otherwise hides the enable's nets from repair (their slews are not propagated) and the shift paths from hold repair. The case analysis is restored afterwards.
+proc repair_with_free_inputs {script} {
+  if {[info exists ::repair_free_inputs]} {
+    unset_case_analysis [get_ports $::repair_free_inputs]
+  }
+  uplevel 1 $script
+  if {[info exists ::repair_free_inputs]} {
+    set_case_analysis 0 [get_ports $::repair_free_inputs]
+  }
+}

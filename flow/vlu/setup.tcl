@@ -43,13 +43,15 @@ set spare_cells flow/vlu/spares.tcl
 # Hold repair may also use the kit's delay cells, which the general list bars with the other small cells.
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# The functional constraints hold the scan enable low, which leaves the scan inputs' hold paths untimed. Hold repair frees it, so that shift is repaired in the same pass.
-set hold_free_inputs scan_en
+# The functional constraints hold the scan enable low, which leaves the scan inputs' hold paths untimed and hides the enable's own nets from electrical repair. Repairs free it, so that shift is repaired in the same pass.
+set repair_free_inputs scan_en
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.2
+# Margins of the repairs at global route, in ps and percent of the slew limit.
+set route_margins {setup 15 hold 10 slew 20}
 
 # FINISH
 # The placer matches a filler's implant to its neighbours, so the clock gates' RVT needs RVT decaps and fillers too.

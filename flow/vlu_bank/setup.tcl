@@ -42,6 +42,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set signal_layers M2-M5
 set clock_layers M4-M5
 set layer_adjustment 0.2
+# Margins of the repairs at global route, in ps and percent of the slew limit. With 15 ps, 10 ps and 20%, the routed bank missed setup by 0.44 ps on the scan enable's long wires (15.4 ps lost after global route), hold by 1.5 ps at FF on one scan path (11.5 ps lost), and the slew limit on 7 long nets by up to 6% (a third over their global-route estimate).
+set route_margins {setup 25 hold 20 slew 30}
 
 # FILL
 # The placer matches a filler's implant to its neighbours, so the clock gates' RVT needs RVT decaps and fillers too.
