@@ -131,14 +131,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # CONTINUOUS INTEGRATION
-# Sources, bench, mutants and coverage at both levels, the bank through placement with its floorplan check and early sign-off, and the top's constraints on its synthesized netlist. That check needs only the bank's ports, so it reads views of the placed bank.
+# Sources, bench, mutants and coverage at both levels, the bank through placement with its floorplan check and early sign-off, and the top's constraints on its synthesized netlist, which reads the committed snapshot of the bank's views.
 ci: vlu_bank-place
 	signoff run -j $(THREADS) signoff/vlu.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci_vlu
 	signoff run -j $(THREADS) signoff/vlu_bank.toml --only design,bench,mutants,coverage --out build/signoff_ci_vlu_bank
 	$(MAKE) check-floorplan LEVEL=vlu_bank
 	$(MAKE) check-floorplan-bad
 	signoff run -j $(THREADS) signoff/vlu_bank.toml --early build/vlu_bank/3_place.odb --out build/signoff_early_vlu_bank
-	$(MAKE) vlu-early-synth ABSTRACT_SOURCE=build/vlu_bank/3_place.odb
+	$(MAKE) vlu-early-synth
 
 include flow/vlu/rules.mk
 include flow/signoff.mk

@@ -30,8 +30,7 @@ set file [open $out/${design}_$view.sdc w]
 puts -nonewline $file $text
 close $file
 
-# A database from the clock tree stage on has a built tree, one from global route has the router's guides, and one from detailed route on has wires to extract.
-# Placement estimates put the bank's register clock 82 ps later at SS than its routed tree, so the top is built against the global route rather than the clock tree stage.
+# A database from the clock tree stage on has a built tree, one from global route has the router's guides, and one from detailed route on has wires to extract. Estimates before detailed route put the bank's register clock 82 to 87 ps later at SS than its routed tree, so the top is built against views of the routed bank.
 set stage [lindex [split [file tail $source] _] 0]
 if {$stage >= 4} {
   set ::clock_tree_built 1

@@ -228,8 +228,8 @@ while {$removed} {
 }
 
 # NON-DEFAULT RULE
-# The trunk, spines and ribs get double width and spacing.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# The trunk, spines and ribs get double spacing at the minimum width. The deck forbids widths of an even multiple of the minimum on M4 to M7 (M4.W.3, M6.W.2): double-width trunk wires gave 2,135 sign-off markers and 678 rect-only router markers that no pass removed.
+create_ndr -name clock_trunk -width {*1} -spacing {*2}
 foreach net $clock_wires {
   if {$net in $regions} continue
   assign_ndr -ndr clock_trunk -net [$net getName]

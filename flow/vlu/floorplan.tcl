@@ -160,7 +160,8 @@ add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name bank -macro -cells [$bank_master getName] -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+# The core grid stops short of each bank by pdn_halo, less than the placement halo, so that the M5 straps reach every rail of the rows beside a bank. With the placement halo there, the top rail of the channel between u_bank6 and u_bank7 lay 4 nm inside it, got no via and fed its cells from the strips 70 um away (6.43% VSS drop).
+define_pdn_grid -name bank -macro -cells [$bank_master getName] -halo [list $pdn_halo $pdn_halo $pdn_halo $pdn_halo]
 add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
 pdngen
 

@@ -1,20 +1,11 @@
 # BANK VIEWS
-# The top reads the bank as an abstract and one timing view a corner, each written in a session of its own. The top is built against the views of the bank's global route, which exist hours before the bank's detailed route ends, so that both levels can be built side by side. The bank's pins and outline are fixed at its floorplan, and its ports are registered, so the routed bank moves its port arcs by only a few picoseconds.
-ABSTRACT_SOURCE ?= build/vlu_bank/5_1_global_route.odb
-bank_views := build/vlu/views
+# The top is implemented against a committed snapshot of the routed bank's views: its abstract, one timing view a corner (each written in a session of its own) and its registers' mean clock latency. The top can then be built side by side with the bank, and its clock tree and repairs see the routed bank's latency: views of the bank's global route put that latency 87 ps later at SS, and a top built against them missed hold by 49.8 ps on the routed views. make vlu_bank-snapshot refreshes the snapshot from the sign-off views below; the top's sign-off always reads those, so any change of the bank since the snapshot shows there.
+bank_views := flow/vlu/bank_views
 bank_corners := SS TT FF
+snapshot_note ?= bank built from commit $(shell git rev-parse --short HEAD)
 
-$(bank_views)/abstract.stamp: $(ABSTRACT_SOURCE) flow/lib/abstract.tcl flow/lib/platform.tcl flow/lib/report.tcl flow/vlu_bank/setup.tcl flow/vlu_bank/func.sdc FORCE
-	$(stamp)
-$(bank_views)/vlu_bank.lef: $(bank_views)/abstract.stamp
-	$(call run,vlu_bank,abstract_lef,VIEW=lef SOURCE=$(ABSTRACT_SOURCE) $(call openroad,abstract))
-$(bank_views)/vlu_bank_%.lib: $(bank_views)/abstract.stamp
-	$(call run,vlu_bank,abstract_$*,VIEW=$* SOURCE=$(ABSTRACT_SOURCE) $(call openroad,abstract))
-
-# The slow view's run also writes the mean latency of the bank's registers, which the top's clock stage reads.
-$(bank_views)/vlu_bank_SS.latency: $(bank_views)/vlu_bank_SS.lib
-
-vlu_bank-abstract: $(bank_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(bank_views)/vlu_bank_$(corner).lib)
+vlu_bank-snapshot: vlu_bank-views
+	flow/vlu/snapshot.sh $(final_views) $(bank_views) "$(snapshot_note)"
 
 # SIGN-OFF VIEWS
 # The top's sign-off, its flat timing and the hand-off read the views of the routed bank.
@@ -123,4 +114,4 @@ vlu-image:
 vlu-clean:
 	rm -rf build/vlu
 
-.PHONY: vlu vlu_bank-abstract vlu_bank-views $(addprefix vlu-,synth floorplan place scan cts grt route eco finish gds early early-synth image clean)
+.PHONY: vlu vlu_bank-snapshot vlu_bank-views $(addprefix vlu-,synth floorplan place scan cts grt route eco finish gds early early-synth image clean)

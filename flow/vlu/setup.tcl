@@ -2,7 +2,7 @@
 set design vlu
 set macros {}
 set blocks {vlu_bank}
-set block_views build/vlu/views
+set block_views flow/vlu/bank_views
 
 # CELLS
 # LVT is the main flavour. RVT is read only for the clock gate cell that the RTL names, so repair never picks it.
@@ -32,6 +32,7 @@ set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
 set m9_strap {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+set pdn_halo 0.1
 
 # PLACEMENT
 # At a target density of 0.62 the join and the result queue packed the east strip between y = 250 and 450 um to 64% of its area and 22 pins per square um, where most router markers then stood, and the first detailed-route pass took 82 minutes. The strips are less than a fifth full, so the target is 0.40, and routability-driven placement spreads what is still crowded.
