@@ -30,7 +30,7 @@ set file [open $out/${design}_$view.sdc w]
 puts -nonewline $file $text
 close $file
 
-# A database from the clock tree stage on has a built tree, one from global route has the router's guides, and one from detailed route on has wires to extract. Estimates before detailed route put the bank's register clock 82 to 87 ps later at SS than its routed tree, so the top is built against views of the routed bank.
+# A database from the clock tree stage on has a built tree, one from global route has the router's guides, and one from detailed route on has wires to extract. The global-route estimate put the bank's register clock 10 ps later at SS than its extracted routed tree (287.9 against 277.5 ps).
 set stage [lindex [split [file tail $source] _] 0]
 if {$stage >= 4} {
   set ::clock_tree_built 1
@@ -39,7 +39,11 @@ read_constraints $out/${design}_$view.sdc
 if {[string match 5_1_* [file tail $source]]} {
   estimate_parasitics -global_routing
 } elseif {$stage >= 5} {
+  # extract_parasitics fills the database only; the timer sees the wires once their SPEF is read. Without that, the routed views had pin loads alone: the clock tree's nets lost up to five sixths of their load, and the output arcs were up to 60 ps early at FF against the same bank timed with its extracted wires.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${design}_$view.spef
+  read_spef $out/${design}_$view.spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,5 +1,5 @@
 # BANK VIEWS
-# The top is implemented against a committed snapshot of the routed bank's views: its abstract, one timing view a corner (each written in a session of its own) and its registers' mean clock latency. The top can then be built side by side with the bank, and its clock tree and repairs see the routed bank's latency: views of the bank's global route put that latency 87 ps later at SS, and a top built against them missed hold by 49.8 ps on the routed views. make vlu_bank-snapshot refreshes the snapshot from the sign-off views below; the top's sign-off always reads those, so any change of the bank since the snapshot shows there.
+# The top is implemented against a committed snapshot of the routed bank's views: its abstract, one timing view a corner (each written in a session of its own) and its registers' mean clock latency. The top can then be built side by side with the bank, and the sign-off views need not wait for anything but the bank. make vlu_bank-snapshot refreshes the snapshot from the sign-off views below; the top's sign-off always reads those, so any change of the bank since the snapshot shows there.
 bank_views := flow/vlu/bank_views
 bank_corners := SS TT FF
 snapshot_note ?= bank built from commit $(shell git rev-parse --short HEAD)
