@@ -88,6 +88,12 @@ of its global route, which the top is built against, put it at 287.9 ps.
 Placement and global-route estimates of the clock wires are that much slower
 than the extracted wires.
 
+Correction (commit b51105c): that conclusion was wrong. The view script
+extracted the routed wires without reading the SPEF into the timer, so the
+routed views had pin loads only. With the SPEF read, this routed bank gives
+277.5 ps at SS (205.9 ps at TT, 165.4 ps at FF), 10 ps under its global-route
+views.
+
 The eco stage with its repairs on was tried twice on a copy of this routed
 database, with the resistance-aware incremental route. Repair upsized one
 leaf clock buffer, buffered 10 slew nets, cloned 4 cells for setup and

@@ -35,6 +35,13 @@ register tree showed the same, 764 ps estimated against 684 ps at sign-off
 on the two-pass route. The top was balanced to 287.9 ps, so both levels
 rest on the same kind of estimate.
 
+Correction (commit b51105c): the 201.2 ps and every other figure of the
+routed bank's views in this record are wrong. The view script extracted the
+routed wires but never read the SPEF into the timer, so those views had pin
+loads only. With the SPEF read, the same routed bank gives 277.5 ps at SS,
+165.4 ps at FF, and 227.1 ps from clk to ``scan_out[3]`` at FF. The
+global-route views were within about 10 ps of the routed bank.
+
 Clock tree and global route
 ---------------------------
 
@@ -195,7 +202,9 @@ Causes, as far as they are read:
   timing with the banks' own netlists and parasitics (``make flat-timing``)
   reads only -2.8 ps of hold in the top and -5.4 ps inside ``u_bank4`` at
   FF, so the routed views' output arcs are earlier than the bank in place.
-  Why is not yet known.
+  Why is not yet known. (Found later, commit b51105c: the routed views had
+  no wire parasitics; see the correction under Bank views. Flat timing gives
+  +9.4 ps on the path from ``u_bank4/scan_out[3]``.)
 * Setup. The request inputs into the arbiter, as after the clock tree, with
   the derate spread between the reference register and the capturing one.
 * DRC and router markers. Nearly all are width and bend rules of M4 to M7
@@ -224,7 +233,9 @@ Own checks on the final netlists and parasitics:
 * Netlist bench on both final netlists: 54.40 GB/s and 6 cycles.
 * Clock report: ``clk`` registers 659.9 ps mean and 86.7 ps skew at SS, the
   bank clock pins 416.5 ps, so with the routed bank's 201.2 ps the bank
-  registers sit about 42 ps before the top's.
+  registers sit about 42 ps before the top's. (That latency came from the
+  views without wire parasitics; with them it is 277.5 ps, and the bank
+  registers sit about 34 ps after the top's.)
 * Ready reserve (DR-10): ready +108.8 ps, short of 120 ps, grant +163.7 ps,
   W capture +172.8 ps. Its bad twin made its broken copy (-766.7 ps) but
   fails as a whole, since it also expects the unchanged ready group to pass.

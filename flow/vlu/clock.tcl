@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # BANK LATENCY
-# The mean arrival at the bank's registers from its clock pin at the slow corner, which the abstract stage writes beside the slow view. The midpoint of the view's shortest and longest clock tree paths was used before; the shortest path ends at a clock gate, and that midpoint (184.6 ps) fell 17 ps short of the registers' mean (201.2 ps on the routed bank).
+# The mean arrival at the bank's registers from its clock pin at the slow corner, which the abstract stage writes beside the slow view. The midpoint of the view's shortest and longest clock tree paths was used before; the shortest path ends at a clock gate, so that midpoint fell about 17 ps short of the registers' mean.
 set file [open $block_views/vlu_bank_SS.latency]
 set bank_latency [string trim [read $file]]
 close $file
