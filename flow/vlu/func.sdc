@@ -42,6 +42,10 @@ set_input_delay {*}$core -min 0 $writes
 set readies [get_ports {req0_ready req1_ready st_ready fill_ready}]
 set_output_delay {*}$core -max 410 $readies
 set_output_delay {*}$core -min 0 $readies
+# Stepping A keeps 120 ps of setup slack on the ready paths for the ECOs (design review, DR-10). The implementation flow sets ready_reserve, and its repairs then see the ready budget that much shorter; sign-off and the hand-off read the budget alone.
+if {[info exists ::ready_reserve]} {
+  set_output_delay {*}$core -max [expr {410 + $::ready_reserve}] $readies
+}
 
 # Results
 set results [get_ports -filter "direction == output" {res0_* res1_*}]

@@ -51,6 +51,8 @@ set repair_free_inputs scan_en
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.2
+# The ready outputs' slack reserve of the design review's DR-10, which the functional SDC adds to the ready budget when this is set. On the four-pass route the ready paths kept +108.8 ps, since no repair looks at a path with positive slack: the arbiter's issue0_wide flop drove 8 loads at 144 ps of slew.
+set ::ready_reserve 120
 # Margins of the repairs at global route, in ps and percent of the slew limit.
 set route_margins {setup 15 hold 10 slew 20}
 
