@@ -1,5 +1,5 @@
 # SIGN-OFF
-# Every level from RTL to GDS, the bank first, then the sign-off command on each level and the own checks that it does not make. It takes hours and runs outside CI.
+# Every level from RTL to GDS, the bank first, then the sign-off command on each level (its figures recorded in runs/signoff.csv) and the own checks that it does not make. It takes hours and runs outside CI.
 signoff_levels := vlu_bank vlu
 
 signoff: vlu_bank-gds
@@ -7,7 +7,7 @@ signoff: vlu_bank-gds
 	$(MAKE) vlu-gds
 	status=0; \
 	for level in $(signoff_levels); do \
-	  signoff run -j $(THREADS) signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  signoff run -j $(THREADS) signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
 	  $(MAKE) check-floorplan LEVEL=$$level DATABASE=build/$$level/6_final.odb || status=1; \
 	done; \
 	for check in scan-shift-bank scan-shift-top scan-shift-bad four-state four-state-bad flat-timing flat-timing-bad \

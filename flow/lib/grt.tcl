@@ -21,15 +21,13 @@ report_stage global_route_before_repair
 
 # REPAIR ON ROUTED WIRES
 # Routed wires are longer than placed estimates. Cells that repair adds or resizes are legalized and the whole design is routed again: an incremental route after the hold repair spent over ten minutes dropping the clock's spacing rule net by net.
-# Repair keeps the level's margins (route_margins in its setup) against the detours of detailed routing. The scan inputs are free for the electrical and hold repairs, as at the clock tree stage.
+# Repair keeps the level's margins (route_margins in its setup) against the detours of detailed routing. The scan inputs are free for the electrical repair, so that the enable's nets are sized. Hold repair here keeps the functional constraints: with the enable free it found 268 endpoints on the top and put a 143 ps delay cell on a request input that setup repair had just brought to -12.8 ps (-147.1 ps after it). The clock tree stage has already repaired the shift paths.
 repair_with_free_inputs {
   repair_design -slew_margin [dict get $route_margins slew] -cap_margin 10
 }
 repair_timing -setup -setup_margin [dict get $route_margins setup] -skip_last_gasp
 unset_dont_use $hold_cells
-repair_with_free_inputs {
-  repair_timing -hold -hold_margin [dict get $route_margins hold]
-}
+repair_timing -hold -hold_margin [dict get $route_margins hold]
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
