@@ -36,20 +36,27 @@ remove_fillers
 global_route -start_incremental
 
 # REPAIRS
-# The first run on the bank made its scan-enable trunk 156 ps slower. The trunk lost its wires to a clone, and the incremental global route then ran it on the lower layers. The stage therefore repairs nothing unless a level sets eco_repair, until a run with the resistance-aware incremental route has shown the cure.
+# A level chooses its repairs with eco_repair. off repairs nothing. light repairs slew and capacitance and upsizes cells on failing setup paths, with no clone, no pin swap and no buffer removal, so that only a few nets lose their wires. full adds clock-slew upsizing, buffering for setup and hold repair. The first full run on the bank made its scan-enable trunk 156 ps slower (the trunk lost its wires to a clone and the incremental global route ran it on the lower layers); with the resistance-aware incremental route a full run changed 49 nets and its route stalled at 783 markers.
 if {![info exists eco_repair]} {
-  set eco_repair 0
+  set eco_repair off
 }
-if {$eco_repair} {
-  # CLOCK SLEW
-  repair_clock_slew TT 56.0
-
-  # REPAIR
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -skip_last_gasp
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_cells
+switch $eco_repair {
+  off {}
+  light {
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  }
+  full {
+    repair_clock_slew TT 56.0
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -skip_last_gasp
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+  }
+  default {
+    utl::error FLW 77 "eco_repair is $eco_repair, not off, light or full"
+  }
 }
 
 # LEGALIZATION OF NEW AND RESIZED CELLS

@@ -53,3 +53,7 @@ foreach flavour $vt_flavours {
   lappend decap_cells DECAPx10_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour
   lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+
+# ECO
+# The eco stage's settings stand in a file of their own, so that a change to them reruns that stage alone.
+source flow/vlu_bank/eco.tcl
