@@ -80,7 +80,7 @@ top_kit := $(FLOW_HOME)/platforms/asap7
 top_lefs := $(top_kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R,$(top_kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(top_kit)/lef/fakeram_256x64.lef $(bank_views)/vlu_bank.lef
 top_gds = $(foreach vt,L R,$(top_kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard build/vlu_bank/6_final.gds)
 
-build/vlu/6_final.gds: build/vlu/6_final.odb
+build/vlu/6_final.gds: build/vlu/6_final.odb $(wildcard build/vlu_bank/6_final.gds)
 	@mkdir -p $(@D)/logs
 	@echo "gds vlu"
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(top_kit)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
