@@ -120,9 +120,10 @@ until its test or run passes.
        bits are registered again beside the arbiter.
      - ready-path slack script (``make ready-reserve``) on stepping A,
        stepping-B sign-off run
-     - open: on the top routed in four passes, ready +108.8 ps (short of
-       120 ps), grant +163.7 ps and W capture +172.8 ps; a converged route
-       and stepping B are still to run
+     - open for stepping B: on the stepping-A top of ``make signoff``
+       (abadb78) ready +179.2 ps, grant +221.7 ps and W capture +142.2 ps,
+       all at least 120 ps, since the flow's repairs now keep the reserve on
+       the ready outputs; the stepping-B run is still to come
    * - SR-1
      - A load to X waits while loads to another row win its bank. A later
        store to X enters the store buffer, and when the load issues the row
@@ -171,10 +172,11 @@ until its test or run passes.
      - The top-level sign-off configuration loads each bank instance with
        the measured total power of a bank, and the IR report must show it.
      - static IR report of the top-level sign-off run
-     - open: the top's IR run counts each bank at the 25.94 mW of the
-       bank's own run (224.8 mW in all) and reads VDD 1.86% and VSS 6.43%,
-       the worst at a repair buffer in a channel between two banks; the
-       bank reads 0.44%
+     - closed: in the top's sign-off run of ``make signoff`` (abadb78) the
+       eight banks count 207.7 mW of the 224.2 mW, each at its own run's
+       figure, and the worst drop is 1.39% (limit 2.2%); the bank reads
+       0.44%. The earlier 6.43% VSS drop came from a channel rail without a
+       via, fixed in the floorplan (runs/top_route_converged.rst)
    * - MC-1
      - Found by the issue model. A port-1 load B waits in issue register 1,
        older than a fill and a store to its half-line. A younger 512-bit load

@@ -188,6 +188,50 @@ committed scripts and RTL made the run.
      - 742 router markers, 2,135 judged DRC
      - 93,506 cells and banks
      - `top_route_spread.rst`_
+   * - bank, 25 ps and 30% margins, make signoff
+     - abadb78
+     - ``vlu_bank``
+     - GDS, sign-off run
+     - -1.61 (sign-off)
+     - -2.6 (sign-off)
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 judged DRC
+     - 5,539 design
+     - `bank_margins_eco.rst`_
+   * - bank light eco repair
+     - 9ce0147
+     - ``vlu_bank``
+     - eco stage, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 144, then 161 router markers
+     - n/a
+     - `bank_margins_eco.rst`_
+   * - top global route with the enable free for hold
+     - 0a606f6
+     - ``vlu``
+     - global route, stopped
+     - -147.1
+     - n/a
+     - -3.8
+     - 0
+     - not run
+     - n/a
+     - `top_route_converged.rst`_
+   * - top single-width trunk, converged route, make signoff
+     - abadb78
+     - ``vlu``
+     - GDS, sign-off run
+     - -64.7 (sign-off)
+     - -1,697 (sign-off)
+     - -15.6 (sign-off, SS)
+     - 0
+     - 0 router markers, 1,868 judged DRC
+     - 93,582 cells and banks
+     - `top_route_converged.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -203,3 +247,5 @@ committed scripts and RTL made the run.
 .. _top_route_dirty.rst: top_route_dirty.rst
 .. _bank_route_margins.rst: bank_route_margins.rst
 .. _top_route_spread.rst: top_route_spread.rst
+.. _bank_margins_eco.rst: bank_margins_eco.rst
+.. _top_route_converged.rst: top_route_converged.rst

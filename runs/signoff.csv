@@ -3,32 +3,32 @@ vlu,bench_load_gbps,54.4
 vlu,bench_load_latency_cycles,6
 vlu,bench_workload_from_ns,763.8
 vlu,bench_workload_to_ns,2175
-vlu,cell_area_um2,6200.79
+vlu,cell_area_um2,6276.89
 vlu,core_area_um2,152753
 vlu,die_area_um2,154789
 vlu,excepted_endpoints,26
 vlu,exceptions,8
-vlu,hold_slack_ns,-0.049845
+vlu,hold_slack_ns,-0.015609
 vlu,max_delays_ns,1.176
 vlu,period_ns,1.176
-vlu,power_mw,224.754
-vlu,setup_slack_ns,-0.027762
+vlu,power_mw,224.249
+vlu,setup_slack_ns,-0.064694
 vlu,synth_cells,24130
 vlu,timed_endpoints,42014
-vlu,wire_length_um,1.42252e+06
+vlu,wire_length_um,1.36941e+06
 vlu_bank,bench_load_gbps,54.4
 vlu_bank,bench_load_latency_cycles,6
 vlu_bank,bench_workload_from_ns,763.8
 vlu_bank,bench_workload_to_ns,2175
-vlu_bank,cell_area_um2,2590.81
+vlu_bank,cell_area_um2,2673.78
 vlu_bank,core_area_um2,10398.1
 vlu_bank,die_area_um2,10862.2
 vlu_bank,excepted_endpoints,0
 vlu_bank,exceptions,1
-vlu_bank,hold_slack_ns,-0.001531
+vlu_bank,hold_slack_ns,0.002297
 vlu_bank,period_ns,1.176
-vlu_bank,power_mw,25.942
-vlu_bank,setup_slack_ns,-0.000442
+vlu_bank,power_mw,25.9654
+vlu_bank,setup_slack_ns,-0.00161
 vlu_bank,synth_cells,12709
 vlu_bank,timed_endpoints,17212
-vlu_bank,wire_length_um,196702
+vlu_bank,wire_length_um,198088

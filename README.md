@@ -10,79 +10,82 @@ both load pipes, stores and fills under the ordering rules, steers the bank
 outputs onto two 256-bit result ports, joins split pairs and holds the
 AXI4-Lite register block.
 
-<img src="runs/vlu_bank_route.png" alt="Routed bank: four SRAMs along the north edge, the datapath below them" width="350">
+<img src="runs/vlu_route_converged.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
 
-The routed bank partition (`vlu_bank`, 138.7 x 78.3 um). The top places it
-eight times in one column between its west and east strips.
+The routed top (`vlu`, 210.9 x 733.9 um): the eight bank partitions
+(`vlu_bank`, 138.7 x 78.3 um each) in one column, the top's logic in the
+strips beside them and in the band above, its M7 wires over the banks.
 
 ## Targets and results
 
 Stepping A, not signed off. Every figure names the run record and the commit
-of the committed files that produced it. "Not run" means that no run has
-measured it yet. Figures on SRAM paths rest on the macro's typical-only view
-and are estimates.
+of the committed files that produced it. Both levels were last built by
+`make` from committed files and judged by `make signoff` at commit abadb78
+(bank: runs/bank_margins_eco.rst; top: runs/top_route_converged.rst).
+Figures on SRAM paths rest on the macro's typical-only view and are
+estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -0.44 ps on four scan-enable paths, every other endpoint met | runs/bank_route_margins.rst (18624b7) |
-| Core clock, top | the same | -27.8 ps at SS on 23 endpoints (request inputs into the arbiter), on a route stopped after four passes with 742 router markers | runs/top_route_spread.rst (18624b7) |
-| Hold at FF | met at both levels | bank -1.5 ps at FF on one scan path; top -48.5 ps at FF and -49.8 ps at SS (bank outputs into the top's registers) | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
-| Flat timing | own script, both levels' netlists and parasitics | setup -27.8 ps at SS (arbiter inputs), hold -5.4 ps at FF inside `u_bank4` and -2.8 ps in the top | `make flat-timing` (18624b7) |
-| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL; 54.40 GB/s on the final netlists of both levels | signoff bench (25722c7); `make netlist-bench` (18624b7) |
+| Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | -1.61 ps on two scan-enable paths, every other endpoint met | runs/bank_margins_eco.rst (abadb78) |
+| Core clock, top | the same | -64.7 ps at SS on 92 endpoints (bank-0 outputs to the steering registers); +147.3 ps at TT, +236.2 ps at FF | runs/top_route_converged.rst (abadb78) |
+| Hold | met at every corner, both levels | bank met (+2.3 ps); top -15.6 ps at SS, -8.3 ps at TT, -8.2 ps at FF on scan paths inside the top | runs/bank_margins_eco.rst, runs/top_route_converged.rst (abadb78) |
+| Flat timing | own script, both levels' netlists and parasitics | setup -68.5 ps at SS (top, bank-0 outputs to the steering registers; -33.3 ps inside the banks), +236.2 ps at FF; hold -15.6 ps at SS in the top, -13.9 ps at FF inside `u_bank7` (a scan path), in func and shift | `make flat-timing` (abadb78) |
+| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL; 54.40 GB/s on the final netlists of both levels | signoff bench; `make netlist-bench` (abadb78) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
-| Bank utilization | 47% | 45.9% at placement; 52.5% routed, with taps, repair and the trees (listed miss) | runs/bank_place.rst (abb7cfd); runs/bank_route_margins.rst (18624b7) |
-| Bank aspect | about 1.8:1 | 1.79:1 (core 136.57 x 76.14 um) | runs/bank_signoff_first.rst |
+| Bank utilization | 47% | 45.9% at placement; 53.3% routed, with taps, repair and the trees (listed miss) | runs/bank_place.rst (abb7cfd); `make check-floorplan` (abadb78) |
+| Bank aspect | about 1.8:1 | 1.79:1 (core 136.57 x 76.14 um) | `make check-floorplan` (abadb78) |
 | Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | runs/top_place.rst (3974dd4) |
 | Channels | at most 12 um | 10.02 um | runs/top_place.rst (3974dd4) |
-| Pin sides | as specified | pass (floorplan check) | runs/bank_place.rst, runs/top_place.rst |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5 (sign-off routing check passes); top routed on M2-M7 in four passes, 742 router markers left, 678 of them on the clock trunk's double-width wires | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
-| SLVT share | at most 25% per level | bank 0.0% of 16,621 cells; top 0.0% of 39,192 cells, both final netlists | `make vt-share` (18624b7) |
-| Register clock, bank | skew and insertion reported | 291.9 ps mean insertion (with the SDC's driving cell), 40.8 ps skew at SS; 172.2 ps and 37.1 ps at FF; 201.2 ps mean at SS in the routed bank's view, without a driving cell | `make clock-report` (18624b7) |
-| Register clock, top | skew and insertion reported | `clk` registers 659.9 ps mean and 86.7 ps skew, `axi_clk` 663.4 ps and 4.7 ps, bank clock pins 416.5 ps (bank registers about 617.7 ps, 42 ps before the top's) at SS | `make clock-report` (18624b7) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.44% at 25.9 mW (23.8 mW in SRAMs); top VDD 1.86%, VSS 6.43% at a repair buffer in the channel between two banks, at 224.8 mW | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +108.8 ps (miss), grant +163.7, W +172.8 ps on the four-pass route | `make ready-reserve` (18624b7) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank`, `make scan-shift-top` (18624b7) |
-| Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top); bank 30/30 and 20/20 with the bank-level bench, 93.3% and 95.0% by the design's own bench | signoff (7c2af87); runs/bank_route_margins.rst (18624b7) |
-| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 on its final netlist | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
-| Sign-off | SIGNOFF PASS at both levels | bank: 24 checks pass, setup and slew open; the run failed on a new hold miss (-1.5 ps) and on the stale clock-slew row, and both are now dealt with in signoff/pending; top, on the four-pass route: 19 checks pass (among them equivalence, bench, coverage, mutants, gate-level simulation, crossings and power), routing shorts and VSS IR drop fail, DRC (2,135 markers in sampled windows), LVS (6 shorts), slack, clocks, electrical and levels open | runs/bank_route_margins.rst (18624b7); runs/top_route_spread.rst (18624b7) |
+| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (abadb78) |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers and passing the routing check | runs/bank_margins_eco.rst, runs/top_route_converged.rst (abadb78) |
+| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: LVS passes, DRC 1,868 markers in sampled windows (M4.W.3 on the bank's supply via landings, M6.W.2 on the top's) | as above |
+| SLVT share | at most 25% per level | bank 0.0% of 17,379 cells; top 0.0% of 39,744 cells, both final netlists | `make vt-share` (abadb78) |
+| Register clock, bank | skew and insertion reported | 290.5 ps mean insertion (with the SDC's driving cell) and 46.3 ps skew at SS, 170.8 ps and 44.3 ps at FF; 277.5 ps mean at SS in the routed bank's view, without a driving cell | `make clock-report` (abadb78) |
+| Register clock, top | skew and insertion reported | `clk` registers 692.3 ps mean and 114.0 ps skew at SS, `axi_clk` 743.3 ps and 5.6 ps, bank clock pins 474.9 ps (1.7 ps apart), so the bank registers sit about 60 ps after the top's mean | `make clock-report` (abadb78) |
+| Clock slew | 60 ps at TT on register clock pins | bank met; top 126.9 ps on 11 of 7,885 pins | as above |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.44% at 26.0 mW; top 1.39% at 224.2 mW | runs/bank_margins_eco.rst, runs/top_route_converged.rst (abadb78) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +179.2 ps, grant +221.7 ps, W capture +142.2 ps at SS (pass) | `make ready-reserve` (abadb78) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift on the final databases | `make scan-shift-bank`, `make scan-shift-top` (abadb78) |
+| Four-state | no unknown control output after reset | pass: 997 clk and 497 axi_clk edges, no unknown control output | `make four-state` (abadb78) |
+| Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top); bank 30/30 and 20/20 with the bank-level bench, 93.3% and 95.0% by the design's own bench | signoff (abadb78) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 on its final netlist | as above |
+| Sign-off | SIGNOFF PASS at both levels | bank: SIGNOFF FAIL, 25 checks pass, setup fails by 1.61 ps (listed) and slew is open; top: SIGNOFF FAIL, 21 checks pass, routing, IR and LVS fail only on pending rows that the run found empty (removed since), DRC, slack, clocks, electrical and levels open | runs/bank_margins_eco.rst, runs/top_route_converged.rst (abadb78) |
 
 ## Status
 
 The RTL is frozen as of commit 032c001 (the specification, section RTL
-freeze). The bank is routed to GDS from the committed flow, with repair
-margins at global route, in 13 detailed-route passes (runs/bank_route_margins.rst).
-Its whole sign-off run passes 24 checks, among them DRC, LVS, equivalence,
-gate-level simulation, IR drop and the clock slew. Setup (-0.44 ps), hold
-(-1.5 ps at FF on one scan path) and slew (7 pins) stay open in
-signoff/pending. The flow has an eco stage that repairs on extracted wires and
-routes only the changed nets. Its repairs are off: the first run slowed the
-scan-enable trunk (runs/bank_eco_first.rst), and with the resistance-aware
-incremental route the bank's route stalled at 783 markers for 55 passes
-(runs/bank_route_margins.rst).
+freeze). `make signoff` has run end to end from committed files (commit
+abadb78): it found both levels built to GDS by the committed flow, wrote the
+routed bank's views, streamed the top with the bank's GDS, ran the whole
+sign-off on both levels with `--record`, and ran every own check and its
+broken-input twin.
 
-The top is built with the planned clock trunk and spine, the reset budgets
-counted from the clock pin, and 248 spare cells beside the arbiter and the
-register block. It is placed at a target density of 0.40, which keeps the
-east strip's densest bins at 21% (64% before), and it is built against views
-of the bank's global route, so that both levels are built side by side. Its
-sign-off reads the views of the routed bank. After repair at global route it
-read -2.0 ps of setup and +6.1 ps of hold with no overflow. The committed
-route stage does not converge within a session, so a run-time copy stopped
-it after four passes (43 minutes at 14 threads) with 742 router markers,
-678 of them on the clock trunk's double-width wires. That database went
-through finish, GDS and the whole sign-off run (runs/top_route_spread.rst).
-Its misses are listed in signoff/pending with their causes. The largest are
-hold at the bank outputs (-49.8 ps, where flat timing with the banks' own
-netlists reads -2.8 ps in the top), the width rules that the double
-trunk width breaks on M4 to M7, the scan-enable trunk's slew and the VSS drop
-in a channel between two banks. The scan shift, the SLVT share, the netlist
-bench and the clock report pass on its final netlists, and the ready reserve
-of DR-10 reads +108.8 ps against 120 ps.
+The bank is routed in 14 passes with no marker. Its sign-off passes 25
+checks, among them DRC, LVS, equivalence, gate-level simulation, hold and IR
+drop. Setup misses by 1.61 ps on two scan-enable paths and 7 pins exceed the
+slew limit at SS; global route reads both better than the routed wires, and
+three attempts with repair margins (0, 15 and 25 ps) and one with light
+repairs on the routed database (whose incremental route stalled) have not
+closed them (runs/bank_margins_eco.rst). A rebuild from synthesis gave the
+same database bit for bit.
 
-Open: the bank's last timing and slew misses, a converged detailed route of
-the top with a legal trunk rule and every miss that its sign-off run shows,
-flat timing on a converged route, and the two ECO steppings. The review rows
-still open are listed in doc/design_review.rst.
+The top is built against a committed snapshot of the routed bank's views and
+routed by the committed route stage to zero markers in 1 h 20 min at 7
+threads, with a clock-trunk rule of double spacing at the minimum width. Its
+sign-off passes 21 checks; LVS, routing and IR drop (1.39%) now pass. Open:
+setup -64.7 ps on the long nets from bank 0's outputs to the steering
+registers (global route read -13.8 ps), hold -15.6 ps on scan paths inside
+the top, 65 slew pins at SS, clock slew 126.9 ps on 11 pins, and DRC on the
+supply via landings of both levels (M4.W.3 in the bank, M6.W.2 at the top).
+The views of the routed bank used until commit b51105c had no wire
+parasitics; that, not the global-route estimate, caused the hold misses at
+the bank outputs that the previous top run reported.
+
+Open: the misses above, each in signoff/pending with its figure and cause;
+the via landings of both power grids; the top's long bank-output nets; and
+the two ECO steppings (DR-6, SR-4). The review rows still open are listed in
+doc/design_review.rst.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads, which
@@ -116,7 +119,7 @@ place, scan, cts, grt, route, eco, finish and gds, `make <level>-image`,
 `make check-floorplan LEVEL=<level>`, `make four-state`, `make scan-shift-bank`,
 `make flat-timing`, `make vt-share`, `make clock-report`, `make ready-reserve`,
 `make netlist-bench` (each with a `-bad` twin), `make model`, `make signoff`,
-`make vlu_bank-views` (the routed bank's views, which the top's sign-off reads)
+`make vlu_bank-views` (the routed bank's views, which the top's sign-off reads), `make vlu_bank-snapshot` (copies them into flow/vlu/bank_views, which the top is built against)
 and `make views` (the hand-off views of stepping A).
 `build/` is where every result goes; it may be a link to a cache folder.
 
