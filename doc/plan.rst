@@ -413,17 +413,17 @@ between them is timed over one ``clk`` period. The ``axi_clk`` tree is
 balanced to the ``clk`` tree at the registers where they meet.
 
 ``clk`` enters at the north edge and runs down the west strip as a buffered
-trunk with a non-default rule to mid-height. From there a spine runs up and
+trunk with a non-default rule (double spacing at the minimum width, since the
+deck forbids even multiples of the minimum width on M4 to M7) to mid-height. From there a spine runs up and
 down with one tap at the clock pin of each bank, at mid-height of its west
 edge, and ribs run through the channels to the east strip. The top-level sinks
 are balanced to the internal insertion delay of the bank, which is the mean
 clock arrival at the bank's registers in its slow timing view.
 
-The top is built against bank views written from the bank's global route, so
-that the top's flow can run while the bank is in detailed route. Placement
-estimates put the bank's registers 82 ps later at SS than its routed tree
-does, which is why the clock tree stage is not used for this. The top's
-sign-off and the hand-off read the views of the routed bank. Clock gates are
+The top is built against a committed snapshot of the routed bank's views
+(abstract, one timing view a corner, register latency), so that the top's
+flow can run while the bank is rebuilt. The top's sign-off and the hand-off
+read the views of the bank as it is routed at that time. Clock gates are
 ``vlu_clock_gate`` cells on wide data registers with a clear enable (store
 entries, queue rows, broadcast registers).
 
