@@ -59,7 +59,9 @@ freeze). `make signoff` has run end to end from committed files (commit
 abadb78): it found both levels built to GDS by the committed flow, wrote the
 routed bank's views, streamed the top with the bank's GDS, ran the whole
 sign-off on both levels with `--record`, and ran every own check and its
-broken-input twin.
+broken-input twin. `make views` then wrote the hand-off views of stepping A
+from those databases (GDS, LEF, netlist, SPEF, SDC by mode, and one Liberty
+view a corner for the top and the bank) under build/views/stepping_a.
 
 The bank is routed in 14 passes with no marker. Its sign-off passes 25
 checks, among them DRC, LVS, equivalence, gate-level simulation, hold and IR
