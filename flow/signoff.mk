@@ -11,7 +11,7 @@ signoff: vlu_bank-gds
 	  $(MAKE) check-floorplan LEVEL=$$level DATABASE=build/$$level/6_final.odb || status=1; \
 	done; \
 	for check in scan-shift-bank scan-shift-top scan-shift-bad four-state four-state-bad flat-timing flat-timing-bad \
-	    vt-share vt-share-bad clock-report clock-report-bad ready-reserve ready-reserve-bad netlist-bench netlist-bench-bad; do \
+	    vt-share vt-share-bad clock-report clock-report-bad ready-reserve ready-reserve-bad netlist-bench netlist-bench-bad sram-markers sram-markers-bad; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -142,3 +142,16 @@ routing,ir,lvs,slack,clocks,electrical,levels`` on the same databases
 (``--out build/signoff_check6_vlu``) passes routing, IR and LVS and leaves
 slack, clocks, electrical and levels open, with no failed check; on the bank,
 ``--only slack,electrical`` leaves both open.
+
+DRC, read again. All 897 M4.W.3 markers lie inside the SRAM outlines of the
+banks: they are the kit SRAM's own M4 supply rails (96 nm tall in
+fakeram_256x64's LEF, four times the minimum width) and the bank's V4
+landings on them. The bank's own run counts M4.W.3 among the rules that stock
+blocks break and does not judge it; the top's run judges the same geometry
+inside the hardened bank. Its pending row is a ``tool:`` row, and ``make
+sram-markers`` stands in: it places every marker of the rule against the 32
+SRAM outlines (``PASS sram_markers M4.W.3: 897 markers, 0 outside``), and
+fails on a copy with one marker moved 60 um east. On a copy of the top's
+floorplan, ``add_pdn_connect -max_rows 2`` on the M5-to-M8 connections makes
+the M6 landings 110 to 132 nm tall instead of 1.536 um; that grid has not
+been built further or judged for IR drop.

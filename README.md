@@ -39,7 +39,7 @@ estimates.
 | Channels | at most 12 um | 10.02 um | runs/top_place.rst (3974dd4) |
 | Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (abadb78) |
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers and passing the routing check | runs/bank_margins_eco.rst, runs/top_route_converged.rst (abadb78) |
-| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: LVS passes, DRC 1,868 markers in sampled windows (M4.W.3 on the bank's supply via landings, M6.W.2 on the top's) | as above |
+| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: LVS passes, DRC 1,868 markers in sampled windows: M6.W.2 (971) on the top's M5-to-M8 supply via landings, and M4.W.3 (897) on the kit SRAM's own 96 nm M4 supply rails inside the banks, which the bank's run excuses as a stock-block rule and the top's run judges (a `tool:` row; `make sram-markers` stands in and finds all 897 inside the SRAM outlines) | as above; `make sram-markers` (3722961) |
 | SLVT share | at most 25% per level | bank 0.0% of 17,379 cells; top 0.0% of 39,744 cells, both final netlists | `make vt-share` (abadb78) |
 | Register clock, bank | skew and insertion reported | 290.5 ps mean insertion (with the SDC's driving cell) and 46.3 ps skew at SS, 170.8 ps and 44.3 ps at FF; 277.5 ps mean at SS in the routed bank's view, without a driving cell | `make clock-report` (abadb78) |
 | Register clock, top | skew and insertion reported | `clk` registers 692.3 ps mean and 114.0 ps skew at SS, `axi_clk` 743.3 ps and 5.6 ps, bank clock pins 474.9 ps (1.7 ps apart), so the bank registers sit about 60 ps after the top's mean | `make clock-report` (abadb78) |
@@ -78,14 +78,17 @@ threads, with a clock-trunk rule of double spacing at the minimum width. Its
 sign-off passes 21 checks; LVS, routing and IR drop (1.39%) now pass. Open:
 setup -64.7 ps on the long nets from bank 0's outputs to the steering
 registers (global route read -13.8 ps), hold -15.6 ps on scan paths inside
-the top, 65 slew pins at SS, clock slew 126.9 ps on 11 pins, and DRC on the
-supply via landings of both levels (M4.W.3 in the bank, M6.W.2 at the top).
+the top, 65 slew pins at SS, clock slew 126.9 ps on 11 pins, and DRC rule
+M6.W.2 on the top's supply via landings. M4.W.3 at the top marks only the
+kit SRAM's own supply rails inside the banks, which the sign-off command
+excuses at the bank and judges at the top; that row is a `tool:` row, and
+`make sram-markers` stands in for it.
 The views of the routed bank used until commit b51105c had no wire
 parasitics; that, not the global-route estimate, caused the hold misses at
 the bank outputs that the previous top run reported.
 
 Open: the misses above, each in signoff/pending with its figure and cause;
-the via landings of both power grids; the top's long bank-output nets; and
+the via landings of the top's power grid; the top's long bank-output nets; and
 the two ECO steppings (DR-6, SR-4). The review rows still open are listed in
 doc/design_review.rst.
 
@@ -120,7 +123,7 @@ Other targets: `make <level>-<stage>` for the stages synth, floorplan,
 place, scan, cts, grt, route, eco, finish and gds, `make <level>-image`,
 `make check-floorplan LEVEL=<level>`, `make four-state`, `make scan-shift-bank`,
 `make flat-timing`, `make vt-share`, `make clock-report`, `make ready-reserve`,
-`make netlist-bench` (each with a `-bad` twin), `make model`, `make signoff`,
+`make netlist-bench`, `make sram-markers` (each with a `-bad` twin), `make model`, `make signoff`,
 `make vlu_bank-views` (the routed bank's views, which the top's sign-off reads), `make vlu_bank-snapshot` (copies them into flow/vlu/bank_views, which the top is built against)
 and `make views` (the hand-off views of stepping A).
 `build/` is where every result goes; it may be a link to a cache folder.
