@@ -155,3 +155,5 @@ fails on a copy with one marker moved 60 um east. On a copy of the top's
 floorplan, ``add_pdn_connect -max_rows 2`` on the M5-to-M8 connections makes
 the M6 landings 110 to 132 nm tall instead of 1.536 um; that grid has not
 been built further or judged for IR drop.
+With the pending row split, ``signoff run --only drc`` on the same databases
+(``--out build/signoff_check6_drc``) leaves both rules open under their rows.
