@@ -117,8 +117,8 @@ via arrays whose landings keep the deck's widths; that change is not made.
 Own checks on the final netlists (build/checks)
 ------------------------------------------------
 
-See the table in the README for each figure; the flat timing, clock report
-and ready reserve read the routed bank's views and both levels' SPEFs.
+The flat timing, clock report and ready reserve read both levels' final
+netlists and SPEFs from the sign-off runs, and the routed bank's views.
 
 * Flat timing: setup -68.5 ps at SS on 100 endpoints (the same bank-0
   paths; -33.3 ps inside the banks), +236.2 ps at FF; hold -15.6 ps at SS
