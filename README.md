@@ -39,7 +39,7 @@ estimates.
 | Channels | at most 12 um | 10.02 um | runs/top_place.rst (3974dd4) |
 | Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (abadb78) |
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers and passing the routing check | runs/bank_margins_eco.rst, runs/top_route_converged.rst (abadb78) |
-| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: LVS passes, DRC 1,868 markers in sampled windows: M6.W.2 (971) on the top's M5-to-M8 supply via landings, and M4.W.3 (897) on the kit SRAM's own 96 nm M4 supply rails inside the banks, which the bank's run excuses as a stock-block rule and the top's run judges (a `tool:` row; `make sram-markers` stands in and finds all 897 inside the SRAM outlines) | as above; `make sram-markers` (25b0050) |
+| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: LVS passes, DRC 1,868 markers in sampled windows: M6.W.2 (971) on the top's M5-to-M8 supply via landings, and M4.W.3 (897) on the kit SRAM's own 96 nm M4 supply rails inside the banks, which the bank's run excuses as a stock-block rule and the top's run judges (a `tool:` row; `make sram-markers` stands in and finds all 897 inside the SRAM outlines) | as above; `make sram-markers` (88d9d54) |
 | SLVT share | at most 25% per level | bank 0.0% of 17,379 cells; top 0.0% of 39,744 cells, both final netlists | `make vt-share` (abadb78) |
 | Register clock, bank | skew and insertion reported | 290.5 ps mean insertion (with the SDC's driving cell) and 46.3 ps skew at SS, 170.8 ps and 44.3 ps at FF; 277.5 ps mean at SS in the routed bank's view, without a driving cell | `make clock-report` (abadb78) |
 | Register clock, top | skew and insertion reported | `clk` registers 692.3 ps mean and 114.0 ps skew at SS, `axi_clk` 743.3 ps and 5.6 ps, bank clock pins 474.9 ps (1.7 ps apart), so the bank registers sit about 60 ps after the top's mean | `make clock-report` (abadb78) |
