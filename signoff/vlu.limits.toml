@@ -82,3 +82,7 @@ min = 54.4
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 154789

@@ -23,3 +23,7 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 10863
