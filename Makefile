@@ -143,6 +143,7 @@ ci: vlu_bank-place
 include flow/vlu/rules.mk
 include flow/signoff.mk
 include scripts/checks.mk
+include eco/rules.mk
 
 # PROTOCOL MODELS
 # Murphi models of the ordering rules, outside CI (Debian package rumur).

@@ -676,11 +676,20 @@ Stepping B
 Stepping B adds ECO A and ECO B. Everything above holds, with these changes:
 
 * W wins each bank conflict against a new request, so the starvation
-  described under Split pairs no longer occurs.
-* CTRL bit 3 becomes ``serial_halves`` (RW, reset 0). With it set, a 512-bit
-  load whose upper half crosses the line (offset bit 5 clear and offset bits
-  4 to 0 not all 0) issues its lower half alone and its upper half in the
-  next cycle, unless an older store or fill to one of the upper half's
-  half-lines still waits. Both halves still leave in one transfer with the
-  data of the load's edge, and no new load issues on pipe 0 in the upper
-  half's cycle.
+  described under Split pairs no longer occurs. A new load that loses a bank
+  to W counts as a conflict. With ``single_issue`` set, W also issues ahead
+  of a new load on port 0.
+* CTRL bit 3 becomes ``serial_halves`` (RW, reset 0), and the reserved bits
+  are 31 to 4. With it set, a 512-bit load whose upper half crosses the line
+  (offset bit 5 clear and offset bits 4 to 0 not all 0) issues its lower half
+  alone and its upper half in the next cycle, unless an older store or fill
+  to one of the upper half's half-lines still waits. Both halves still leave
+  in one transfer with the data of the load's edge, and no new load issues on
+  pipe 0 in the upper half's cycle. Without conflict, the result of such a
+  load is valid after E7, which is a latency of 7 cycles.
+* The lower half issues first only when it can issue by itself. Until then
+  the whole load waits, and a load on port 1 is not held behind it while
+  the lower half waits for an older store or fill. An upper half that had to
+  wait for such a store or fill issues like any other half in W once it has
+  gone. A fill to one of the upper half's banks may wait one cycle longer.
+  The held upper half counts no conflict in the lower half's cycle.
