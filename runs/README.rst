@@ -7,6 +7,13 @@ uncertainty, from the flow's own reports unless the row says otherwise.
 Slack before the clock tree is with ideal clocks. The commit is the one whose
 committed scripts and RTL made the run.
 
+Cells counts the standard cells without taps and fill. Area is the design
+area in um2 as the flow reports it: standard cells and taps with the four
+SRAMs in the bank, or with the eight banks in the top. At synthesis both
+columns count the synthesized standard cells alone. The records of the
+bank's first two sign-off runs give its utilization (52.4%), and their area
+is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
+
 .. list-table::
    :header-rows: 1
 
@@ -19,6 +26,7 @@ committed scripts and RTL made the run.
      - Hold (ps)
      - Overflow
      - DRC
+     - Cells
      - Area (um2)
      - Record
    * - bank first synthesis
@@ -30,7 +38,8 @@ committed scripts and RTL made the run.
      - n/a
      - n/a
      - n/a
-     - 1,909 cells
+     - 12,709
+     - 1,909
      - `first_synthesis.rst`_
    * - bank placement
      - abb7cfd
@@ -41,7 +50,8 @@ committed scripts and RTL made the run.
      - +14.8
      - 0
      - not run
-     - 10,538 core
+     - not recorded
+     - 4,814
      - `bank_place.rst`_
    * - bank first clock tree
      - abb7cfd
@@ -52,7 +62,8 @@ committed scripts and RTL made the run.
      - +4.4
      - 0
      - not run
-     - 10,538 core
+     - not recorded
+     - not recorded
      - `bank_cts_first.rst`_
    * - top first synthesis
      - 3974dd4
@@ -63,7 +74,8 @@ committed scripts and RTL made the run.
      - n/a
      - n/a
      - n/a
-     - 3,853 cells
+     - 23,717
+     - 3,853
      - `first_synthesis.rst`_
    * - top placement
      - 3974dd4
@@ -74,7 +86,8 @@ committed scripts and RTL made the run.
      - +5.5
      - 0
      - not run
-     - 152,750 core
+     - not recorded
+     - not recorded
      - `top_place.rst`_
    * - arbiter restructured for the reserve
      - 0beb8bb
@@ -85,7 +98,8 @@ committed scripts and RTL made the run.
      - not run
      - not run
      - not run
-     - 24,252 cells
+     - 24,252
+     - not recorded
      - `ready_path.rst`_
    * - top first clock tree
      - 737e275
@@ -96,6 +110,7 @@ committed scripts and RTL made the run.
      - -11.8
      - 0
      - not run
+     - not recorded
      - 93,524
      - `top_cts_first.rst`_
    * - bank designed tree and global route
@@ -107,7 +122,8 @@ committed scripts and RTL made the run.
      - +1.4
      - 0
      - not run
-     - 5,450 cells and SRAMs
+     - not recorded
+     - 5,450
      - `bank_route_first.rst`_
    * - bank routed, first whole sign-off
      - 25722c7
@@ -118,7 +134,8 @@ committed scripts and RTL made the run.
      - +5.3 (sign-off, FF)
      - 0
      - 49 (V1.S.3), 0 router markers
-     - 10,862 die, 52.4% utilization
+     - not recorded
+     - 5,447
      - `bank_signoff_first.rst`_
    * - top planned clock trunk
      - 3305402
@@ -129,6 +146,7 @@ committed scripts and RTL made the run.
      - +1.6
      - 0
      - not run
+     - not recorded
      - 93,323
      - `top_cts_trunk.rst`_
 
@@ -141,7 +159,8 @@ committed scripts and RTL made the run.
      - -11.6
      - 0
      - 0 router markers after one clean-up round
-     - not used
+     - n/a
+     - n/a
      - `bank_eco_first.rst`_
    * - bank with rail-via end-caps
      - d2f41c0
@@ -152,7 +171,8 @@ committed scripts and RTL made the run.
      - +5.3 (sign-off, FF)
      - 0
      - 0 judged markers, 0 router markers
-     - 10,862 die, 52.4% utilization
+     - not recorded
+     - 5,447
      - `bank_signoff_end_caps.rst`_
 
    * - top two-pass route, first whole sign-off
@@ -164,7 +184,8 @@ committed scripts and RTL made the run.
      - -20.4 (sign-off, FF)
      - 0
      - 6,428 router markers
-     - 93,323 cells and banks
+     - 37,382
+     - 93,323
      - `top_route_dirty.rst`_
    * - bank rebuilt with repair margins, whole sign-off
      - 18624b7
@@ -175,7 +196,8 @@ committed scripts and RTL made the run.
      - -1.5 (sign-off, FF)
      - 0
      - 0 router markers, 0 judged DRC
-     - 5,456 design
+     - not recorded
+     - 5,456
      - `bank_route_margins.rst`_
    * - top spread placement, four-pass route, whole sign-off
      - 18624b7
@@ -186,7 +208,8 @@ committed scripts and RTL made the run.
      - -48.5 (sign-off, FF)
      - 0
      - 742 router markers, 2,135 judged DRC
-     - 93,506 cells and banks
+     - 39,192
+     - 93,506
      - `top_route_spread.rst`_
    * - bank, 25 ps and 30% margins, make signoff
      - abadb78
@@ -197,7 +220,8 @@ committed scripts and RTL made the run.
      - +2.3 (sign-off, FF)
      - 0
      - 0 router markers, 0 judged DRC
-     - 5,539 design
+     - 17,379
+     - 5,539
      - `bank_margins_eco.rst`_
    * - bank light eco repair
      - 9ce0147
@@ -208,6 +232,7 @@ committed scripts and RTL made the run.
      - n/a
      - 0
      - 144, then 161 router markers
+     - n/a
      - n/a
      - `bank_margins_eco.rst`_
    * - top global route with the enable free for hold
@@ -220,6 +245,7 @@ committed scripts and RTL made the run.
      - 0
      - not run
      - n/a
+     - n/a
      - `top_route_converged.rst`_
    * - top single-width trunk, converged route, make signoff
      - abadb78
@@ -230,7 +256,8 @@ committed scripts and RTL made the run.
      - -15.6 (sign-off, SS)
      - 0
      - 0 router markers, 1,868 judged DRC
-     - 93,582 cells and banks
+     - 39,744
+     - 93,582
      - `top_route_converged.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst

@@ -80,3 +80,71 @@ rebuilt bank with the same result: 25 checks pass; setup -1.61 ps and the
 slew pins as above; the pending row of the bank's hold had nothing left to
 judge and is removed. The floorplan check reads 53.3% utilization against
 47% within 2 points (listed). Figures are in runs/signoff.csv.
+
+Cell area after placement
+-------------------------
+
+The routed bank holds 2,673.8 um2 of standard cells (17,379 cells, taps and
+fill left out), of which 684.0 um2 (25.6%) came after placement. We read the
+databases of the ``make signoff`` build above (commit abadb78):
+``3_place.odb``, ``3_scan.odb``, ``4_cts.odb``, ``5_1_global_route.odb`` and
+``6_final.odb`` under build/vlu_bank, and matched their instances by name.
+Each stage names the cells it adds: ``scan_enable``, ``scan_in_buffer`` and
+``scan_out_buffer`` in the scan stage, ``clkbuf``, ``clkload`` and
+``delaybuf`` from the tree builder and ``clock_root``, ``clock_delay``,
+``distant_clock`` and ``sram_clock`` from the bank's clock script, ``hold``
+from hold repair, and ``wire``, ``load_slew``, ``rebuffer`` and ``clone``
+from electrical and setup repair. A cell that keeps its name and changes its
+master was swapped for scan or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Stage
+     - Cells
+     - Area (um2)
+   * - Placed standard cells
+     - placement
+     - 13,453
+     - 1,989.8
+   * - Scan flops (``DFFHQNx1`` swapped for ``SDFHx1`` in place)
+     - scan
+     - 3,213 swapped
+     - +234.2
+   * - Scan-enable tree (272) and chain-end buffers (8), less 4 tie cells
+     - scan
+     - +276
+     - +41.9
+   * - Clock tree
+     - clock tree
+     - +269
+     - +52.6
+   * - Hold buffers
+     - clock tree (2,436), global route (789)
+     - +3,225
+     - +329.1
+   * - Timing and slew repair buffers
+     - scan (2), global route (154)
+     - +156
+     - +25.8
+   * - Upsizing
+     - clock tree, global route
+     - 4 resized
+     - +0.3
+   * - Routed standard cells
+     - final
+     - 17,379
+     - 2,673.8
+
+The taps (1,915 cells, 55.8 um2) are placed with the floorplan and do not
+change. Fill (29,866 cells, 4,465.6 um2) is added at the finish and counts
+in neither figure.
+
+Hold buffers are about half of the growth, and 2,650 of the 3,225 sit on scan
+paths (2,645 from a flop's output to the next flop's scan input). A further
+545 delay the input ports into their registers, one each, and none sits on
+an SRAM input. The scan swap is another third. With the SRAMs and taps, the
+placed figure of the outline is 48.9% of the core (scan flops counted at
+their size) and the routed one 53.3%. The eco, route and finish stages added
+no cell.

@@ -157,3 +157,89 @@ the M6 landings 110 to 132 nm tall instead of 1.536 um; that grid has not
 been built further or judged for IR drop.
 With the pending row split, ``signoff run --only drc`` on the same databases
 (``--out build/signoff_check6_drc``) leaves both rules open under their rows.
+
+Cell count from synthesis to the final netlist
+----------------------------------------------
+
+The top counts 24,130 standard cells at synthesis and 39,744 in the final
+netlist, both without the banks, taps and fill. We read build/vlu/1_synth.v
+and the databases of this build (``2_floorplan.odb`` to ``6_final.odb``
+under build/vlu) and sorted the cells by the names that the flow gives
+them. Repair buffers (``place``, ``wire``, ``load_slew``, ``rebuffer``,
+``clone``) count as repeaters on bank nets when a chain of buffers joins
+them to a bank pin, and each hold buffer is followed to the pin that it
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells after it
+     - Main change
+   * - synthesis
+     - 24,130
+     - 1,686 buffers among them
+   * - floorplan
+     - 22,445
+     - 1,685 synthesis buffers removed
+   * - placement
+     - 31,907
+     - 9,190 repair and port buffers, 268 spare-kit cells, 4 tie cells
+   * - scan
+     - 32,535
+     - 544 scan-enable buffers, 83 repair buffers
+   * - clock tree
+     - 39,366
+     - 4,720 hold buffers and branches, 2,107 clock-tree cells
+   * - global route
+     - 39,744
+     - 238 more hold buffers, 140 repair buffers
+   * - eco, finish
+     - 39,744
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class in the final netlist
+     - Cells
+   * - Synthesized logic (7,861 flops swapped for scan flops in place, no scan mux added)
+     - 22,443
+   * - Repeaters on bank nets: 2,663 toward bank inputs, 3,363 from bank outputs
+     - 6,026
+   * - Hold buffers: 2,072 on input ports, 938 on scan paths, 1,932 on other paths in the top, 16 on bank outputs
+     - 4,958
+   * - Clock tree (builder's buffers and dummy loads, trunk, spines, ribs, delay cells)
+     - 2,107
+   * - Other timing and slew repair
+     - 1,944
+   * - Port buffers
+     - 1,447
+   * - Scan-enable tree and chain ends
+     - 547
+   * - Spare cells
+     - 248
+   * - Tie cells (20 of them in the spare kits)
+     - 24
+   * - Total
+     - 39,744
+
+The 13,968 tap cells and 223,165 fill cells are not in the count. Scan adds
+no cell of its own beyond the enable tree, because each flop is swapped for
+its scan twin in place.
+
+The planned work acts on these classes:
+
+* Better clock balance between the banks and the top's registers touches
+  few hold buffers directly, since only 20 sit on bank nets (16 from bank
+  outputs into the steering logic, 4 on the chain links from a bank's
+  ``scan_out``). The 2,072 on input ports follow from the port budgets, which
+  count from the mean register arrival with no common clock path. Balance
+  among the top's own register groups bears on the 1,932 on other register
+  paths, about 530 of them between the store and fill input registers and
+  their broadcast registers.
+* Hold repair at scan inputs alone, in the shift mode's terms, bears on the
+  938 on scan paths.
+* Planned repeater spacing on the long bank-output nets bears on the 3,363
+  repeaters from bank outputs (about 1.6 per output pin) and on the slew and
+  setup repair on the same nets.

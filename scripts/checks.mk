@@ -1,5 +1,6 @@
 LEVEL ?= vlu_bank
 DATABASE ?= build/$(LEVEL)/3_place.odb
+CHECK_OUT ?= build/checks
 CHECK_THREADS := 4
 check_openroad = openroad -no_init -exit -threads $(CHECK_THREADS)
 
@@ -8,14 +9,14 @@ check_openroad = openroad -no_init -exit -threads $(CHECK_THREADS)
 # FLOORPLAN AND SCAN
 # The database is not built here. CI places it first, and a missing one fails the check.
 check-floorplan:
-	@mkdir -p build/checks
-	@LEVEL=$(LEVEL) DATABASE=$(DATABASE) $(check_openroad) scripts/check_floorplan.tcl > build/checks/floorplan_$(LEVEL).log 2>&1; \
+	@mkdir -p $(CHECK_OUT)
+	@LEVEL=$(LEVEL) DATABASE=$(DATABASE) $(check_openroad) scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan_$(LEVEL).log 2>&1; \
 	status=$$?; \
-	grep -E '^(PASS|FAIL|SKIP|  chain|check_floorplan)' build/checks/floorplan_$(LEVEL).log; \
-	test $$status -eq 0 && grep -q '^check_floorplan $(LEVEL): 0 failed' build/checks/floorplan_$(LEVEL).log
+	grep -E '^(PASS|FAIL|SKIP|INFO|  chain|check_floorplan)' $(CHECK_OUT)/floorplan_$(LEVEL).log; \
+	test $$status -eq 0 && grep -q '^check_floorplan $(LEVEL): 0 failed' $(CHECK_OUT)/floorplan_$(LEVEL).log
 
-# A copy of the placed bank with an input pin on the east edge and one SRAM mirrored must fail on exactly those items.
-bad_floorplan := build/checks/floorplan_bad
+# A copy of the placed bank with an input pin on the east edge, one SRAM mirrored and 3,000 more buffers must fail on exactly those items.
+bad_floorplan := $(CHECK_OUT)/floorplan_bad
 check-floorplan-bad:
 	@rm -rf $(bad_floorplan)
 	@mkdir -p $(bad_floorplan)
@@ -25,7 +26,8 @@ check-floorplan-bad:
 	grep -E '^FAIL' $(bad_floorplan)/check.log
 	grep -q '^FAIL input_pins_west .*load_valid:east' $(bad_floorplan)/check.log
 	grep -q '^FAIL sram_orientation .*MY' $(bad_floorplan)/check.log
-	@echo "PASS check-floorplan-bad: the broken copy fails input_pins_west and sram_orientation"
+	grep -q '^FAIL utilization .* at placement' $(bad_floorplan)/check.log
+	@echo "PASS check-floorplan-bad: the broken copy fails input_pins_west, sram_orientation and utilization"
 
 # FOUR-STATE SIMULATION
 four-state:
