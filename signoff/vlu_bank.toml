@@ -19,13 +19,6 @@ sdc = ["flow/vlu_bank/shift.sdc"]
 
 # Port budgets of the distribution and steering cycles, derived in the functional SDC.
 [[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.011, 0.730]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.011, 0.600]

@@ -3,7 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 read_db $out/2_floorplan.odb
-source $platform/setRC.tcl
+set_layer_parasitics
 read_constraints flow/$level/func.sdc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -13,11 +13,12 @@ repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # PORT BUFFERS
-# A level may name a delay cell for its inputs, where the hold budget of its ports is shorter than a buffer's delay.
-if {[info exists input_buffer]} {
+# A level may name a delay cell for its inputs, where the hold budget of its ports is shorter than a buffer's delay. The scan inputs are free here, since the command skips inputs under case analysis.
+if {![info exists input_buffer]} {
+  set input_buffer BUFx2_ASAP7_75t_L
+}
+repair_with_free_inputs {
   buffer_ports -inputs -buffer_cell $input_buffer
-} else {
-  buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 }
 buffer_ports -outputs -buffer_cell BUFx2_ASAP7_75t_L
 

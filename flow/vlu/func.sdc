@@ -9,7 +9,7 @@ set_clock_uncertainty -setup 70 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
 # MODE
-# The functional mode holds the scan enable low, so flops load their functional inputs and clock gates follow their enables. The enable's own paths are timed in shift, where it is high.
+# The functional mode holds the scan enable low, so flops load their functional inputs and clock gates follow their enables. The tester changes the enable at the shift clock, so its transitions are timed in the shift mode, where it is free.
 set_case_analysis 0 [get_ports scan_en]
 
 # ON-CHIP VARIATION

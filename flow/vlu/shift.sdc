@@ -7,10 +7,6 @@ create_clock -name axi_clk -period 10000 [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
-# MODE
-# Scan shift holds the enable high, so every flop loads its scan input and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
-
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -23,11 +19,12 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # The tester drives and samples every port 3 ns from the clock, the scan chains included.
+# The scan enable is not held here. The tester changes it at the shift clock, so its tree into the top's flops and the banks is timed as an input with the same budget, and both the shift and the capture paths of every flop are timed at 10 ns.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
-set core_inputs [get_ports -filter "direction == input" {req* st_* fill_* res_ready scan_in*}]
+set core_inputs [get_ports -filter "direction == input" {req* st_* fill_* res_ready scan_en scan_in*}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [get_ports -filter "direction == output" {req* st_* fill_* res* scan_out*}]

@@ -3,10 +3,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# MODE
-# Scan shift holds the enable high, so every flop loads its scan input and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
-
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -51,9 +47,10 @@ set_load 10 [all_outputs]
 
 # PORT BUDGETS
 # The top gives its scan ports 3 ns each way at 100 MHz. Data ports take the same budget.
+# The scan enable is not held here. The tester changes it at the shift clock, so its tree is timed as an input with the scan ports' budget, and both the shift and the capture paths of every flop are timed at 10 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports {rst_n load_* fill_* store_* commit_valid scan_in*}]
+set inputs [get_ports {rst_n load_* fill_* store_* commit_valid scan_en scan_in*}]
 set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
