@@ -455,6 +455,15 @@ The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at
 100 MHz with ``scan_en`` high. The design has full scan, and each clock gate
 takes ``scan_en`` on its test enable.
 
+There is no at-speed capture mode. The tester changes ``scan_en`` between
+shift and capture at the shift clock, so the enable's transitions are timed
+only in ``shift``, where both levels leave it free as an input with the scan
+ports' 3 ns budget against the 10 ns clock. Both the shift paths and the
+capture paths of every flop are timed there. In ``func`` both levels hold
+``scan_en`` low by case analysis. The flow frees the enable for electrical
+repair and for the hold repair after the clock tree, so that the enable's
+trees are sized and the scan inputs get their hold delay.
+
 Each bank has four chains. The top has nine. Chain i (0 to 7) runs through the
 four chains of bank i in series and a share of the top-level ``clk`` flops.
 Chain 8 holds the ``axi_clk`` flops, so that no chain mixes the two clocks. In
@@ -613,6 +622,17 @@ With an estimated 2,800 um² of cells including scan, the core is about
 synthesized area, and the column, trunks and clock spine follow the new bank
 height.
 
+The 47% utilization of the outline is the floorplan's figure at placement:
+the standard cells of the scan netlist (each flop counted at its scan flop's
+size), the tap cells and the four SRAMs, over the core area. It is read on
+the placed database, before the scan-enable tree, the clock tree, the hold
+buffers and the repairs of the later stages. Taps, port buffers and
+placement repair come on top of the synthesized cells that size the core,
+so the floorplan check holds the figure to 47% within 2 points. The check
+also reports the routed figure, which counts every cell but fill and is not
+a target. The bank of commit abadb78 reads 48.9% at placement and 53.3%
+routed.
+
 Each macro has 74 inputs. Five hold buffers on each (BUFx2, 0.058 um²) make
 about 21 um², which needs about 1.1 um of channel along the 42 um pin edge
 at 47%. The channel is made a little wider so that the M4 pin escapes also
@@ -698,6 +718,16 @@ The half in W wins a bank conflict against any new request. A stream of
 256-bit loads can then no longer starve a split pair. The change enters
 stepping B once the customer's performance team approves it.
 
+A W on pipe 0 already has the first claim, so only a W on pipe 1 changes. It
+now takes its banks ahead of pipe 0's candidate, which gets only the banks
+that W leaves or shares with it. As in rule 4, W takes every bank it wins
+even in a cycle in which it loses another bank to rules 1 to 3, and the new
+load on pipe 0 then waits too. That cycle counts as a conflict, like a port-1
+load beaten by a W on pipe 0. With ``single_issue`` set, W also goes ahead of
+the new load on port 0, so that no CTRL value lets new loads starve it. The
+change adds no flop, and the spare flops planned for a reserve state stay
+free.
+
 ECO B
 ~~~~~
 
@@ -720,6 +750,24 @@ validation team. The planned behaviour with the bit set is:
 Because the upper half is in W when it issues, the rule that keeps the other
 pipe idle applies, and the released lower half never meets a new result on
 port 0.
+
+Where the planned behaviour leaves a choice, we take these:
+
+* The lower half goes first only when it can issue (banks won, not blocked,
+  a result row free). Until then the whole load waits in issue register 0.
+  A load whose lower half is blocked gives pipe 1 to issue register 1, for
+  the same reason as a load with both halves blocked.
+* The reservation covers exactly the cycle after the lower half issues. Fills
+  and forced commits on the upper half's banks wait in that cycle even when W
+  is blocked, and a W that was blocked then competes like any other W.
+* The upper half is no candidate in the lower half's cycle, so it counts no
+  conflict there. LOADS counts the load once, when the lower half issues.
+* A 512-bit load whose upper half does not cross the line issues as a pair.
+
+The bit adds four flops: bit 3 of CTRL and of the held write data on
+``axi_clk``, its ``clk`` copy in ``vlu_regs`` and the copy beside the
+arbiter. The reservation is formed from the upper half's bank needs in the
+lower half's cycle and needs no state of its own.
 
 
 RTL freeze
