@@ -51,6 +51,24 @@ if {[string match 5_1_* [file tail $source]]} {
 # TIMING VIEW
 write_timing_model -library_name ${design}_$view -cell_name $design $out/${design}_$view.lib
 
+# INPUT SLEW
+# The view's setup and hold times hold at the slew of the bank's own SDC, whatever the slew at the pin. At the top, fill and store data reached the banks with 0.5 to 1.6 ns of slew, which stretched the delay cells behind the pins by up to 200 ps, and the top read +200 ps where flat timing read -33.3 ps. Each input but the clock takes the kit's 320 ps limit, so that the top's repairs and its sign-off hold the slew there.
+set file [open $out/${design}_$view.lib]
+set lines [split [read $file] "\n"]
+close $file
+set text {}
+set name {}
+foreach line $lines {
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name
+  lappend text $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $name ne "clk"} {
+    lappend text "${indent}max_transition : 320;"
+  }
+}
+set file [open $out/${design}_$view.lib w]
+puts -nonewline $file [join $text "\n"]
+close $file
+
 # REGISTER LATENCY
 # The view's clock tree paths give the shortest and the longest path from the clock pin, and the shortest ends at a clock gate, well ahead of the registers. The mean arrival at the registers, from the clock pin without a driving cell, is written beside the view for a top that balances its own registers to it. A block without a tree gives 0.
 set file [open $out/${design}_$view.latency w]

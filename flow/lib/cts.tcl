@@ -8,7 +8,7 @@ if {[info exists ::env(DATABASE)]} {
 } else {
   read_db $out/3_place.odb
 }
-source $platform/setRC.tcl
+set_layer_parasitics
 read_constraints flow/$level/func.sdc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

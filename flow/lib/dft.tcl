@@ -3,7 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 read_db $out/3_place.odb
-source $platform/setRC.tcl
+set_layer_parasitics
 read_constraints flow/$level/func.sdc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

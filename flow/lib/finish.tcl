@@ -3,7 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 read_db $out/5_2_eco.odb
-source $platform/setRC.tcl
+set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc
 

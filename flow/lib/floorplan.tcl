@@ -5,7 +5,7 @@ source flow/lib/report.tcl
 # NETLIST
 read_verilog $out/1_synth.v
 link_design $design
-source $platform/setRC.tcl
+set_layer_parasitics
 read_constraints flow/$level/func.sdc
 
 # SYNTHESIS BUFFERS

@@ -3,7 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 read_db $out/4_cts.odb
-source $platform/setRC.tcl
+set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc
 set_dont_use $dont_use
@@ -28,12 +28,16 @@ repair_with_free_inputs {
 repair_timing -setup -setup_margin [dict get $route_margins setup] -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin [dict get $route_margins hold]
+repair_scan_hold [dict get $route_margins scan_hold]
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -verbose -resistance_aware -congestion_report_file $out/reports/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 read_constraints flow/$level/func.sdc
+
+# Limits on the final route, for the record. A second repair here re-routed each change incrementally and ran for over 20 minutes on the bank without finishing, so the repair above relies on the fitted layer figures instead.
+report_check_types -max_slew -max_capacitance -violators
 global_connect
 report_stage global_route
 write_db $out/5_1_global_route.odb

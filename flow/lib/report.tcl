@@ -46,3 +46,39 @@ proc repair_with_free_inputs {script} {
     set_case_analysis 0 [get_ports $::repair_free_inputs]
   }
 }
+
+# Wire parasitics for estimates. The platform's figures come first, then the level's layer_rc table, fitted to its own sign-off extraction by scripts/fit_layer_rc.py. On the routed levels the platform's figures understated long nets by a third to a half (bank_load_valid[7] at the top: 38.7 fF estimated, 59.6 fF extracted), so repairs left them over the slew limit.
+proc set_layer_parasitics {} {
+  source $::platform/setRC.tcl
+  if {![info exists ::layer_rc]} return
+  dict for {layer figures} $::layer_rc {
+    lassign $figures ohms farads
+    set_layer_rc -layer $layer -resistance $ohms -capacitance $farads
+  }
+}
+
+# Hold delay at scan inputs. A scan input that is short of the margin gets delay cells of its own, so that functional paths keep their timing. Its setup slack must cover the added delay twice over.
+proc repair_scan_hold {margin} {
+  set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  set inserted 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"] {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "INF" || $hold >= $margin} continue
+      set setup [get_property $pin slack_max]
+      set gap [expr {$margin - $hold}]
+      set cell [lindex $cells [expr {min(3, int($gap / 15.0))}]]
+      if {$setup ne "INF" && $setup < 2 * $gap + $margin} continue
+      set location [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name scan_hold \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+      incr count
+    }
+    incr inserted $count
+    if {!$count} break
+    estimate_parasitics -global_routing
+  }
+  utl::info FLW 69 "$inserted delay cells at scan inputs for a hold margin of $margin ps"
+}

@@ -3,7 +3,7 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 read_db $out/5_1_global_route.odb
-source $platform/setRC.tcl
+set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,6 +1,6 @@
 # CLOCK WIRES
-# The trees run on M4 to M7, whose resistance is under half of the platform's clock wire estimate.
-set_wire_rc -clock -layer M5
+# The trees run on M4 to M7, whose resistance is under half of the platform's clock wire estimate. The model takes the platform's M5 figures, not the level's fitted ones, since the correction of bank_lead below was measured against them.
+set_wire_rc -clock -resistance 1.93005e-02 -capacitance 1.71593e-01
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -289,10 +289,14 @@ foreach gate [dict keys $gate_registers] {
   lappend leaf_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
 }
 lappend leaf_nets [[[$block findBTerm axi_clk] getNet] getName]
+# The store bus gate's registers stand beside the banks that they feed, over 600 um of the west strip. Unbounded clusters put leaves 180 um apart on one buffer (127 ps of clock slew at TT on the route of commit abadb78), so a leaf spans at most 40 um.
 clock_tree_synthesis \
   -clk_nets [join $leaf_nets] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 20 \
   -balance_levels
 set_propagated_clock [all_clocks]
 
@@ -387,10 +391,13 @@ detailed_placement
 estimate_parasitics -placement
 
 # BANKS AGAINST REGISTERS
-# The banks' clock pins must lead the top's registers by the bank's own latency, late-derated like the arrivals. Whichever side is early gets a delay chain at its spine's root.
+# The banks' clock pins lead the top's registers by the bank's own latency, late-derated like the arrivals, and by bank_lead besides. Whichever side is early gets a delay chain at its spine's root.
+# On the route of commit abadb78 at SS, the paths into the banks kept at least +140 ps and the paths out of them to the steering registers missed by up to 64.7 ps, with the bank registers 55 ps after the top's. Bank registers 30 ps before the top's would leave both sides about 37 ps.
+# The wire model does not follow the routed trunk: on that route this stage read a lead of 300.9 ps (registers 868.0 ps, bank clock pins 567.1 ps), and the extracted wires gave 236.6 ps (743.0 and 506.4 ps in a session of the flow). A global-route estimate of the same tree read 315.8 ps, no closer. The target therefore adds the 64 ps by which the routed lead fell short.
+set bank_lead [expr {30.0 + 64.0}]
 set all_registers [concat {*}[dict values $groups]]
 set bank_names [lmap pin $bank_pins {format "%s/%s" [[$pin getInst] getName] [[$pin getMTerm] getName]}]
-set wanted [expr {1.05 * $bank_latency}]
+set wanted [expr {1.05 * $bank_latency + $bank_lead}]
 for {set pass 0} {$pass < 4} {incr pass} {
   set lead [expr {[mean_arrival $all_registers] - [mean_arrival $bank_names]}]
   if {$lead > $wanted} {

@@ -156,13 +156,13 @@ add_pdn_stripe -grid core -layer M5 -width [dict get $m5_strap width] -spacing [
 add_pdn_stripe -grid core -layer M8 -width [dict get $m8_strap width] -spacing [dict get $m8_strap spacing] -pitch [dict get $m8_strap pitch] -offset [dict get $m8_strap offset]
 add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] -pitch [dict get $m9_strap pitch] -offset [dict get $m9_strap offset]
 add_pdn_connect -grid core -layers {M1 M5}
-# The default via arrays of the upper layers break the cut spacing of the rule deck, so their cut pitch is widened.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The default via arrays of the upper layers break the cut spacing of the rule deck, so their cut pitch is widened. The M5-to-M8 stacks keep two rows of cuts: a full array under a 1.6 um M8 strap lands 1.536 um of M6, where the deck allows at most 640 nm (M6.W.2), and two rows land 110 to 132 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The core grid stops short of each bank by pdn_halo, less than the placement halo, so that the M5 straps reach every rail of the rows beside a bank. With the placement halo there, the top rail of the channel between u_bank6 and u_bank7 lay 4 nm inside it, got no via and fed its cells from the strips 70 um away (6.43% VSS drop).
 define_pdn_grid -name bank -macro -cells [$bank_master getName] -halo [list $pdn_halo $pdn_halo $pdn_halo $pdn_halo]
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 pdngen
 
 # The kit gives M8 and M9 no resistance, which the drop analysis needs.

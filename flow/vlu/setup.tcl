@@ -54,7 +54,17 @@ set layer_adjustment 0.2
 # The ready outputs' slack reserve of the design review's DR-10, which the functional SDC adds to the ready budget when this is set. On the four-pass route the ready paths kept +108.8 ps, since no repair looks at a path with positive slack: the arbiter's issue0_wide flop drove 8 loads at 144 ps of slew.
 set ::ready_reserve 120
 # Margins of the repairs at global route, in ps and percent of the slew limit.
-set route_margins {setup 15 hold 10 slew 20}
+# The scan inputs' own hold margin covers what detailed routing took from the scan paths of the route of commit abadb78 (+7.3 ps at global route, -15.6 ps at sign-off). Delay there costs functional paths nothing.
+set route_margins {setup 15 hold 10 slew 20 scan_hold 30}
+# Wire resistance in kohm/um and capacitance in fF/um by layer, written by scripts/fit_layer_rc.py from the sign-off extraction of the routed top of commit abadb78 (the larger of the fit and the platform's figure). M5 and M7 came out 21% and 50% more capacitive than the platform's figures, since the long nets over the banks run densely there.
+set layer_rc {
+  M2 {4.6231e-02 1.8454e-01}
+  M3 {3.6325e-02 1.7907e-01}
+  M4 {2.1860e-02 1.8943e-01}
+  M5 {2.0384e-02 2.0848e-01}
+  M6 {1.5252e-02 1.7615e-01}
+  M7 {1.4090e-02 2.2026e-01}
+}
 
 # FINISH
 # The placer matches a filler's implant to its neighbours, so the clock gates' RVT needs RVT decaps and fillers too.

@@ -137,3 +137,19 @@ add_pdn_connect -grid core -layers {M1 M5}
 define_pdn_grid -name sram -macro -cells [$sram_master getName] -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
+
+# SRAM supply landings
+# The M5 straps land on the SRAMs' 96 nm M4 supply bars with two rows of cuts and an M4 shape as tall as the bar. The deck forbids M4 widths that are an even multiple of 24 nm (M4.W.3), and at the top, where the SRAMs have no layout, that shape stands alone. Each such via gets one row of cuts in a 72 nm landing, which stays inside the bar.
+set m4_pitch_unit [expr {round(0.024 * $dbu)}]
+set landing [expr {round(0.072 * $dbu)}]
+foreach via [$block getVias] {
+  if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} continue
+  set params [$via getViaParams]
+  set height [expr {[$params getNumCutRows] * [$params getYCutSize] + ([$params getNumCutRows] - 1) * [$params getYCutSpacing] + 2 * [$params getYBottomEnclosure]}]
+  if {$height % (2 * $m4_pitch_unit) != 0} continue
+  $params setNumCutRows 1
+  $params setYBottomEnclosure [expr {($landing - [$params getYCutSize]) / 2}]
+  $params setYTopEnclosure 0
+  $via setViaParams $params
+  utl::info FLW 68 "[$via getName]: M4 landing [expr {$height / double($dbu)}] um made [expr {$landing / double($dbu)}] um"
+}

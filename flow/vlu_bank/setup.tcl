@@ -37,13 +37,22 @@ set input_buffer HB4xp67_ASAP7_75t_L
 # Hold repair may also use the kit's delay cells, which the general list bars with the other small cells.
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The functional constraints hold the scan enable low, which hides its nets from electrical repair and the scan inputs' hold paths from hold repair. Those repairs free it.
+set repair_free_inputs scan_en
 
 # ROUTING
 set signal_layers M2-M5
 set clock_layers M4-M5
 set layer_adjustment 0.2
 # Margins of the repairs at global route, in ps and percent of the slew limit. With 15 ps, 10 ps and 20%, the routed bank missed setup by 0.44 ps on the scan enable's long wires (15.4 ps lost after global route), hold by 1.5 ps at FF on one scan path (11.5 ps lost), and the slew limit on 7 long nets by up to 6% (a third over their global-route estimate).
-set route_margins {setup 25 hold 20 slew 30}
+set route_margins {setup 25 hold 20 slew 30 scan_hold 20}
+# Wire resistance in kohm/um and capacitance in fF/um by layer, written by scripts/fit_layer_rc.py from the sign-off extraction of the routed bank of commit abadb78 (the larger of the fit and the platform's figure). M3 and M4 came out 40 to 50% more resistive than the platform's figures, and M4 16% more capacitive.
+set layer_rc {
+  M2 {4.7617e-02 1.8454e-01}
+  M3 {5.4812e-02 1.6616e-01}
+  M4 {2.7984e-02 2.2020e-01}
+  M5 {2.4062e-02 1.7159e-01}
+}
 
 # FILL
 # The placer matches a filler's implant to its neighbours, so the clock gates' RVT needs RVT decaps and fillers too.
