@@ -78,7 +78,11 @@ until its test or run passes.
        lower half's cycle, and fills and forced commits yield in the next.
      - stepping-B bench run ``test=split`` with ``serial_halves`` set and
        commits and fills pending
-     - open
+     - closed on the RTL: stepping B's ``test=split`` (and ``test=serial``)
+       passes, with the upper half exactly one cycle after the lower half
+       under buffered stores, fills, a full buffer and ``drain_stores``
+       (runs/eco_a_starvation.rst, commit 5b08cf7); the netlist run belongs
+       with stepping B's sign-off
    * - DR-7
      - 2,800 um² of cells and 2,809 um² of SRAM in a 155 x 86 um core is 42%
        utilization, not 47%.
@@ -163,7 +167,10 @@ until its test or run passes.
        and starts no commit on its banks in that cycle. W then wins by ECO A
        and the other pipe stays idle.
      - stepping-B bench run ``test=split`` with ``serial_halves`` set
-     - open
+     - closed on the RTL: stepping B's ``test=split`` passes, with no new
+       port-0 load launching beside the released lower half and every result
+       in order (commit 5b08cf7); the netlist run belongs with stepping B's
+       sign-off
    * - SR-5
      - The top's IR run loads the M8 and M9 mesh only with the top-level
        cells, because the bank abstract states no current. The top can then
