@@ -40,6 +40,10 @@ global_route -start_incremental
 if {![info exists eco_repair]} {
   set eco_repair off
 }
+# A trial on a scratch copy may choose the repairs from the environment, which leaves the level's setting as it is.
+if {[info exists ::env(ECO_REPAIR)]} {
+  set eco_repair $::env(ECO_REPAIR)
+}
 switch $eco_repair {
   off {}
   light {
@@ -75,9 +79,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # WIRES TO REDO
-# A net loses its wires when its pins changed, or when a cell on it moved or changed size.
+# The incremental global route takes the wires off every net that repair or legalization touched, and frees their tracks in its own usage only for the wires that it destroys itself. It therefore ends before any wire is destroyed here. Nets whose pins changed or moved but which still have wires lose them afterwards, and keep their old guides.
+global_route -end_incremental -resistance_aware
 set touched 0
 foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set name [$net getName]
   set redo [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
   if {!$redo} {
@@ -92,24 +100,28 @@ foreach net [$block getNets] {
   }
   if {$redo && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr touched
   }
 }
 utl::info FLW 70 "eco: $touched nets to route again"
-global_route -end_incremental -resistance_aware
 
-# DECAP, FILL AND ROUTE
-# Without a changed net the routed wires stand as they are.
+# DECAP AND FILL
 if {[info exists decap_cells]} {
   filler_placement [concat $decap_cells $fill_cells]
   global_connect
 }
-source flow/lib/eco_route.tcl
-if {$touched > 0} {
-  eco_route $out/logs/eco.log
-  eco_clean $out/logs/eco.log
-}
 
 # REPORTS
+# The report comes before the route, which does not change it: timing rests on the extracted wires, and the changed nets have none until the next extraction.
 report_stage eco
-write_db $out/5_2_eco.odb
+
+# ROUTE
+# Without a changed net the routed wires stand as they are.
+if {$touched > 0} {
+  source flow/lib/eco_route.tcl
+  eco_route_apart $out/5_2_eco.odb
+} else {
+  write_db $out/5_2_eco.odb
+}

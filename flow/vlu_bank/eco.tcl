@@ -1,3 +1,3 @@
 # ECO SETTINGS
-# Read by the eco stage through the level's setup. Repairs on the routed database are off. With margins of 25 ps and 30% at global route the routed bank still misses setup by 1.6 ps on two scan-enable paths and the slew limit on 7 pins at SS. The light repairs fixed both on the extracted wires with 6 buffers and 2 resized cells, but the incremental route of their 9 nets stopped at 144 markers (shorts and end-of-line keep-outs around the new buffers, some with VDD and VSS), and its first clean-up round was still at 161 markers after 6 passes, so the misses stay listed.
+# Read by the eco stage through the level's setup. Repairs on the routed database are off, since the bank meets its limits without them (runs/bank_scan_enable_rc.rst). The light repairs route to zero markers since the route runs in a session of its own (runs/eco_route_converge.rst).
 set eco_repair off
