@@ -1,10 +1,11 @@
 # ECO COPIES
 # The frozen rtl/ and tb/ stay as they are, so each ECO's changes are patches applied to a copy. Stepping B is the copy of ECO A with the patches of ECO B on top. A testbench patch is applied when it exists. Each copy ends with the hashes of its files, which the next copy's stamp reads.
+eco_dir ?= build/eco
 eco_sources := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*))
 
 define eco_copy
 	@echo "eco copy $(2)"
-	rm -rf $(@D)
+	rm -rf $(@D)/rtl $(@D)/tb
 	mkdir -p $(@D)
 	cp -r $(1) $(@D)/
 	patch -p1 --batch --fuzz=0 -s -d $(@D) < eco/$(2)_rtl.patch
@@ -12,20 +13,82 @@ define eco_copy
 	cd $(@D) && find rtl tb -type f | sort | xargs sha256sum > sources.sha256
 endef
 
-build/eco/a.stamp: $(eco_sources) eco/a_rtl.patch $(wildcard eco/a_bench.patch) FORCE
+$(eco_dir)/a.stamp: $(eco_sources) eco/a_rtl.patch $(wildcard eco/a_bench.patch) FORCE
 	$(stamp)
-build/eco/a/sources.sha256: build/eco/a.stamp
+$(eco_dir)/a/sources.sha256: $(eco_dir)/a.stamp
 	$(call eco_copy,rtl tb,a)
 
-build/eco/b.stamp: build/eco/a/sources.sha256 eco/b_rtl.patch $(wildcard eco/b_bench.patch) FORCE
+$(eco_dir)/b.stamp: $(eco_dir)/a/sources.sha256 eco/b_rtl.patch $(wildcard eco/b_bench.patch) FORCE
 	$(stamp)
-build/eco/b/sources.sha256: build/eco/b.stamp
-	$(call eco_copy,build/eco/a/rtl build/eco/a/tb,b)
+$(eco_dir)/b/sources.sha256: $(eco_dir)/b.stamp
+	$(call eco_copy,$(eco_dir)/a/rtl $(eco_dir)/a/tb,b)
 
-eco-a: build/eco/a/sources.sha256
-eco-b: build/eco/b/sources.sha256
+# ECO SETTINGS
+# Each ECO starts from the routed database before it: ECO A from stepping A, ECO B from ECO A. Its RTL is the patched copy, read without the bank, which synthesis takes as a black box as at the top. The analysis netlists keep every wire of the instances that the ECO's patch changes.
+eco_start ?= build/vlu
+eco_bank ?= build/vlu_bank
+eco_design_a := designs/vlu_eco_a.json
+eco_design_b := designs/vlu_b.json
+eco_from_a := $(eco_start)
+eco_from_b := $(eco_dir)/a
+eco_rtl_before_a := design.json
+eco_rtl_before_b := $(eco_design_a)
+eco_instances_a := u_arbiter
+eco_instances_b := u_arbiter u_regs
+eco_files = $(filter-out %/vlu_bank.sv,$(subst build/eco/,$(eco_dir)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')))
+eco_kit_libs = $(wildcard $(foreach group,AO OA INVBUF SIMPLE,$(top_kit)/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_*.lib*)) \
+  $(wildcard $(top_kit)/lib/NLDM/asap7sc7p5t_SEQ_[LR]VT_SS_nldm_220123.lib) $(bank_views)/vlu_bank_SS.lib
+
+define eco_rules
+# The patched copy through the top's own synthesis is the reference for equivalence.
+$(eco_dir)/$(1)/synth.stamp: $(eco_dir)/$(1)/sources.sha256 $(eco_design_$(1)) flow/lib/synth.tcl flow/lib/synth_blocks.tcl flow/vlu/setup.tcl FORCE | $(bank_views)/vlu_bank_SS.lib
+	$$(stamp)
+$(eco_dir)/$(1)/1_synth.v: $(eco_dir)/$(1)/synth.stamp
+	$$(call run,vlu,synth,RTL="$$(call eco_files,$(eco_design_$(1)))" yosys -c flow/lib/synth_blocks.tcl)
+
+# Analysis netlists of the RTL before and after the ECO.
+$(eco_dir)/$(1)/keep.stamp: $(eco_dir)/$(1)/sources.sha256 $(eco_design_$(1)) $(eco_rtl_before_$(1)) flow/lib/eco_keep.tcl flow/vlu/setup.tcl FORCE
+	$$(stamp)
+$(eco_dir)/$(1)/1_synth_keep.v: $(eco_dir)/$(1)/keep.stamp
+	$$(call run,vlu,keep,RTL="$$(call eco_files,$(eco_design_$(1)))" ECO_INSTANCES="$(eco_instances_$(1))" NETLIST=$$@ yosys -c flow/lib/eco_keep.tcl)
+$(eco_dir)/$(1)/1_synth_keep_start.v: $(eco_dir)/$(1)/keep.stamp $(if $(filter b,$(1)),$(eco_dir)/a/sources.sha256)
+	$$(call run,vlu,keep_start,RTL="$$(call eco_files,$(eco_rtl_before_$(1)))" ECO_INSTANCES="$(eco_instances_$(1))" NETLIST=$$@ yosys -c flow/lib/eco_keep.tcl)
+
+# The patch from the start database's netlist to the reference netlist.
+$(eco_dir)/$(1)/patch.stamp: $(eco_from_$(1))/6_final.odb $(eco_dir)/$(1)/1_synth.v $(eco_dir)/$(1)/1_synth_keep.v $(eco_dir)/$(1)/1_synth_keep_start.v flow/lib/eco_cones.py FORCE
+	$$(stamp)
+$(eco_dir)/$(1)/patch.tcl: $(eco_dir)/$(1)/patch.stamp
+	$$(call run,vlu,patch,python3 flow/lib/eco_cones.py --old $(eco_from_$(1))/6_final.v --new $(eco_dir)/$(1)/1_synth.v \
+	  --old-keep $(eco_dir)/$(1)/1_synth_keep_start.v --new-keep $(eco_dir)/$(1)/1_synth_keep.v \
+	  --instances $(eco_instances_$(1)) --prefix eco_$(1) --out $$@ --liberty $$(eco_kit_libs))
+
+# Physical ECO on the start database.
+$(eco_dir)/$(1)/eco.stamp: $(eco_dir)/$(1)/patch.tcl $(eco_from_$(1))/6_final.odb $(vlu_common) flow/lib/eco_patch.tcl flow/lib/eco_route.tcl flow/lib/names.tcl FORCE
+	$$(stamp)
+$(eco_dir)/$(1)/6_final.odb: $(eco_dir)/$(1)/eco.stamp
+	$$(call run,vlu,eco_patch,SOURCE=$(eco_from_$(1))/6_final.odb PATCH=$(eco_dir)/$(1)/patch.tcl STAGE=eco_patch $$(call openroad,blocks))
+
+# GDS as at the top, with the bank streamed from its own layout.
+$(eco_dir)/$(1)/6_final.gds: $(eco_dir)/$(1)/6_final.odb $(wildcard $(eco_bank)/6_final.gds)
+	@mkdir -p $$(@D)/logs
+	@echo "gds eco $(1)"
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(top_kit)/KLayout/asap7.lyt --output $$(@D)/klayout.lyt \
+	  --lef-files $(top_lefs) --reference-dir $$(@D) > $$(@D)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*|vlu_bank$$$$' klayout -zz -rd design_name=vlu -rd in_def=$$(@D)/6_final.def \
+	  -rd in_files="$(foreach vt,L R,$(top_kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard $(eco_bank)/6_final.gds)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $$(@D)/logs/gds.log 2>&1 || { tail -20 $$(@D)/logs/gds.log; exit 1; }
+
+eco-$(1): $(eco_dir)/$(1)/sources.sha256
+eco-$(1)-synth: $(eco_dir)/$(1)/1_synth.v
+eco-$(1)-patch: $(eco_dir)/$(1)/patch.tcl
+eco-$(1)-finish: $(eco_dir)/$(1)/6_final.odb
+eco-$(1)-gds: $(eco_dir)/$(1)/6_final.gds
+endef
+
+$(foreach eco,a b,$(eval $(call eco_rules,$(eco))))
 
 eco-clean:
-	rm -rf build/eco
+	rm -rf $(eco_dir)
 
-.PHONY: eco-a eco-b eco-clean
+.PHONY: eco-clean $(foreach eco,a b,eco-$(eco) $(addprefix eco-$(eco),-synth -patch -finish -gds))

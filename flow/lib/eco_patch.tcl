@@ -1,0 +1,452 @@
+set corners {SS TT FF}
+source flow/lib/platform.tcl
+source flow/lib/report.tcl
+
+read_db $::env(SOURCE)
+set_layer_parasitics
+set ::clock_tree_built 1
+read_constraints flow/$level/func.sdc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $::env(PATCH)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# START STATE
+proc net_pins {net} {
+  concat [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]] \
+    [lsort [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+proc is_fill {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# PATCH NETS
+# A patch net that names a routed net is that net. The others are created, and each may stand for a routed net that it drives or joins.
+set alias [dict create]
+proc patch_net {name} {
+  global alias block
+  while {[dict exists $alias $name]} {
+    set name [dict get $alias $name]
+  }
+  if {$name eq "1'b0" || $name eq "1'b1"} {
+    return [constant_net $name]
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getNet] eq "NULL"} {
+      $port connect $net
+    }
+  }
+  return $net
+}
+set constants [dict create]
+proc constant_net {value} {
+  global constants block patch_prefix
+  if {![dict exists $constants $value]} {
+    set master [expr {$value eq "1'b1" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+    set pin [expr {$value eq "1'b1" ? "H" : "L"}]
+    set name ${patch_prefix}_tie_[string index $value end]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm $pin] connect $net
+    dict set constants $value [list $inst $net]
+  }
+  return [lindex [dict get $constants $value] 1]
+}
+
+# Location of a net's routed pins, as the mean of its instances.
+proc net_centre {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$xs eq ""} {
+    return {}
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# SPARES
+# A new register takes the nearest spare flop of its clock. Spare flops already sit on clock leaves and scan chains, so only the data input and the readers of the output change.
+set spare_flops {clk {} axi_clk {}}
+set spare_gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_arbiter_*_flop $name] || [string match spare_regs_*_flop_core $name]} {
+    dict lappend spare_flops clk $inst
+  } elseif {[string match spare_regs_*_flop_axi $name]} {
+    dict lappend spare_flops axi_clk $inst
+  } elseif {[string match spare_* $name] && [$inst isDoNotTouch]} {
+    lappend spare_gates $inst
+  }
+}
+set used_spares {}
+proc nearest {candidates location limit} {
+  global used_spares
+  set best {}
+  set best_distance {}
+  foreach inst $candidates {
+    if {[lsearch -exact $used_spares $inst] >= 0} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+    if {($limit eq "" || $distance <= $limit) && ($best eq "" || $distance < $best_distance)} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set default_site [[lindex [dict get $spare_flops clk] 0] getLocation]
+
+set flop_count 0
+foreach flop $patch_flops {
+  lassign $flop register clock data output
+  set location [net_centre $data]
+  if {$location eq ""} {
+    set location $default_site
+  }
+  set spare [nearest [dict get $spare_flops $clock] $location {}]
+  if {$spare eq ""} {
+    utl::error FLW 80 "eco: no spare flop on $clock is left for $register"
+  }
+  lappend used_spares $spare
+  set data_pin [$spare findITerm D]
+  $data_pin disconnect
+  $data_pin connect [patch_net $data]
+  dict set alias $output [[[$spare findITerm QN] getNet] getName]
+  utl::info FLW 81 "eco: $register in spare flop [$spare getName]"
+  # Equivalence pairs registers by name, so the spare flop takes the register's name.
+  $spare rename $register
+  incr flop_count
+}
+
+# RE-DRIVEN NETS
+# The old driver of each re-driven net is cut off, and the patch's output drives the net from now on. Where the patch gates the old value, the old driver keeps a net of its own for it.
+set cut_drivers {}
+foreach drive $patch_drives {
+  lassign $drive name source old_output
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      if {$old_output ne ""} {
+        $iterm connect [patch_net $old_output]
+      } else {
+        lappend cut_drivers [$iterm getInst]
+      }
+    }
+  }
+  while {[dict exists $alias $source]} {
+    set source [dict get $alias $source]
+  }
+  if {[$block findNet $source] eq "NULL" && ![string match "1'b*" $source]} {
+    dict set alias $source $name
+  } else {
+    set target [patch_net $source]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $target
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $target
+    }
+  }
+}
+
+# GATES
+# Each gate takes the nearest spare of its kind within spare_radius, or else is added beside its nets.
+set spare_radius [expr {round(30.0 * $dbu)}]
+set gate_sites {}
+foreach gate $patch_gates {
+  lassign $gate master pins
+  set xs {}
+  set ys {}
+  foreach {pin name} $pins {
+    set centre [net_centre $name]
+    if {$centre ne ""} {
+      lappend xs [lindex $centre 0]
+      lappend ys [lindex $centre 1]
+    }
+  }
+  lappend gate_sites [expr {$xs eq "" ? {} : [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]}]
+}
+# Gates between patch nets only are placed at the mean of their placed neighbours.
+for {set round 0} {$round < 4} {incr round} {
+  set site_of_net [dict create]
+  foreach gate $patch_gates site $gate_sites {
+    if {$site eq ""} continue
+    foreach {pin name} [lindex $gate 1] {
+      dict lappend site_of_net $name $site
+    }
+  }
+  set next {}
+  foreach gate $patch_gates site $gate_sites {
+    if {$site eq ""} {
+      set points {}
+      foreach {pin name} [lindex $gate 1] {
+        if {[dict exists $site_of_net $name]} {
+          lappend points {*}[dict get $site_of_net $name]
+        }
+      }
+      if {$points ne ""} {
+        set site [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+          [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+      }
+    }
+    lappend next $site
+  }
+  set gate_sites $next
+}
+
+set spare_count 0
+set added {}
+set index 0
+foreach gate $patch_gates site $gate_sites {
+  lassign $gate master pins
+  if {$site eq ""} {
+    set site $default_site
+  }
+  set inst [nearest [lmap spare $spare_gates {if {[[$spare getMaster] getName] eq $master} {set spare} else continue}] $site $spare_radius]
+  if {$inst ne ""} {
+    lappend used_spares $inst
+    $inst setDoNotTouch 0
+    incr spare_count
+  } else {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${patch_prefix}_cell_$index]
+    $inst setLocation [expr {round([lindex $site 0])}] [expr {round([lindex $site 1])}]
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+  }
+  foreach {pin name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [patch_net $name]
+  }
+  incr index
+}
+
+# RECONNECTED ENDPOINTS
+set cut_nets {}
+foreach point $patch_points {
+  lassign $point inst_name pin name
+  if {$inst_name eq ""} {
+    set bterm [$block findBTerm $pin]
+    lappend cut_nets [$bterm getNet]
+    $bterm connect [patch_net $name]
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  lappend cut_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $name]
+}
+
+# DEAD GATES
+# Gates whose outputs no longer reach anything are removed, back from the cut drivers and the nets that lost readers, so that spares and the rest stay.
+proc readers {net} {
+  expr {[llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]] + [llength [$net getBTerms]]}
+}
+set pending [lmap inst $cut_drivers {$inst getName}]
+foreach net $cut_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend pending [[$iterm getInst] getName]
+    }
+  }
+}
+set swept 0
+while {$pending ne ""} {
+  set inst [$block findInst [lindex $pending end]]
+  set pending [lrange $pending 0 end-1]
+  if {$inst eq "NULL" || [lsearch -exact $used_spares $inst] >= 0 || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+  set dead 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [readers [$iterm getNet]] > 0} {
+      set dead 0
+    }
+  }
+  if {!$dead} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend inputs [$net getName]
+  }
+  odb::dbInst_destroy $inst
+  incr swept
+  foreach name [lsort -unique $inputs] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pending [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+foreach value [dict keys $constants] {
+  lassign [dict get $constants $value] inst net
+  lappend added $inst
+  lassign [net_centre [$net getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# LEGALIZATION
+# Every cell of the start database is locked, so that only the added cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$added ne ""} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CELLS ADDED AND MOVED
+set moved 0
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {[is_fill $inst]} continue
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    incr new_cells
+  } elseif {[lrange [dict get $placed $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $placed] + $new_cells - [llength [lmap inst [$block getInsts] {if {[is_fill $inst]} continue; set inst}]]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lrange [dict get $placed [$inst getName]] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+    utl::error FLW 85 "eco: bank instance [$inst getName] moved"
+  }
+}
+utl::info FLW 82 "eco: [llength $patch_gates] gates ($spare_count on spares), $flop_count spare flops, $swept dead cells removed"
+utl::info FLW 83 "eco: $new_cells cells added, $moved moved, $removed removed, [expr {$new_cells + $moved}] added or moved"
+
+# WIRES TO REDO
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set redo [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {![dict exists $placed $inst_name] || [lrange [dict get $placed $inst_name] 1 2] ne [list [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$redo} {
+    incr touched
+  }
+}
+utl::info FLW 84 "eco: $touched nets to route"
+global_route -end_incremental
+write_db $out/5_eco_placed.odb
+
+# ROUTE
+source flow/lib/eco_route.tcl
+eco_route $out/logs/eco_patch.log
+eco_clean $out/logs/eco_patch.log
+
+# FILL AND SUPPLIES
+# Supplies are joined with the dont_touch spares released, as in the finish stage.
+filler_placement $fill_cells
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+check_placement -verbose
+
+source flow/lib/names.tcl
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+
+# REPORTS ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_stage eco_patch
+
+# READY, GRANT AND W CAPTURE
+# The groups of the design review's ready reserve, at SS, so that each ECO shows what it took from them.
+proc group_pins {patterns} {
+  set pins {}
+  foreach cell [get_cells -quiet $patterns] {
+    set pin [expr {[string match ICG* [get_property $cell ref_name]] ? "ENA" : "D"}]
+    lappend pins {*}[get_pins -quiet [get_full_name $cell]/$pin]
+  }
+  return $pins
+}
+set groups [list \
+  ready [get_ports {req0_ready req1_ready st_ready fill_ready}] \
+  grant [group_pins {bank_load_valid* bank_load_row* bank_load_rotate* bank_fill_valid* bank_commit_valid* bank_store_valid* pipe_*
+                     u_write_in.u_store_bus_gate* u_write_in.u_fill_bus_gate*}] \
+  w_capture [group_pins {u_arbiter.replay_* u_arbiter.u_replay_gate*}]]
+utl::teeFileBegin $out/reports/eco_patch_groups.rpt
+foreach {group pins} $groups {
+  set worst ""
+  foreach path [find_timing_paths -corner SS -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  puts "$group: [format %.1f [expr {[$worst slack] * 1e12}]] ps from [get_full_name [get_property $worst startpoint]] to [get_full_name [$worst pin]]"
+}
+utl::teeFileEnd
