@@ -555,3 +555,27 @@ dict for {chain names} $chain_orders {
 close $report
 detailed_placement
 estimate_parasitics -placement
+
+# SCAN INPUT HOLD
+# Every scan input short of 45 ps of hold slack gets a delay cell of its own, chosen on placement estimates in one pass, and the scan inputs of the banks count too. The flow's own pass at global route (30 ps) measures each pin on global-route wires, and there every cell it added re-routed the whole top globally: on the run of commit 763285b it had not finished after 35 minutes. Done here, it leaves that pass only the pins that the routed wires move.
+set scan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set scan_hold_margin 45.0
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
+set scan_inputs [concat $scan_inputs [get_pins -quiet -filter "direction == input" u_bank*/scan_in*]]
+set plan {}
+foreach pin $scan_inputs {
+  set hold [get_property $pin slack_min]
+  if {$hold eq "INF" || $hold >= $scan_hold_margin} continue
+  set gap [expr {$scan_hold_margin - $hold}]
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < 2 * $gap + $scan_hold_margin} continue
+  lappend plan [get_full_name $pin] [lindex $scan_hold_cells [expr {min(3, int($gap / 15.0))}]]
+}
+foreach {name cell} $plan {
+  lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+  insert_buffer -load_pins [get_pins $name] -buffer_cell $cell -buffer_name scan_hold \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+utl::info FLW 79 "[expr {[llength $plan] / 2}] delay cells at scan inputs for a hold margin of $scan_hold_margin ps"
+detailed_placement
+estimate_parasitics -placement
