@@ -7,16 +7,27 @@ signoff: vlu_bank-gds
 	$(MAKE) vlu-gds
 	status=0; \
 	for level in $(signoff_levels); do \
-	  signoff run -j $(THREADS) signoff/$$level.toml --record --out build/signoff/$$level || status=1; \
-	  $(MAKE) check-floorplan LEVEL=$$level DATABASE=build/$$level/6_final.odb || status=1; \
+	  $(MAKE) signoff-$$level || status=1; \
 	done; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+# One level's sign-off on the databases in build/, without rebuilding them, so that the bank's can run while the top is still being built.
+signoff-%:
+	status=0; \
+	signoff run -j $(THREADS) signoff/$*.toml --record --out build/signoff/$* || status=1; \
+	$(MAKE) check-floorplan LEVEL=$* DATABASE=build/$*/6_final.odb || status=1; \
+	exit $$status
+
+signoff-checks:
+	status=0; \
 	for check in scan-shift-bank scan-shift-top scan-shift-bad four-state four-state-bad flat-timing flat-timing-bad \
 	    vt-share vt-share-bad clock-report clock-report-bad ready-reserve ready-reserve-bad netlist-bench netlist-bench-bad sram-markers sram-markers-bad; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-checks
 
 # HAND-OFF VIEWS
 # The views of stepping A, from the databases that make signoff leaves. The bank's views are those of the routed bank, which the top's sign-off reads.

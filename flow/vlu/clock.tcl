@@ -1,6 +1,6 @@
 # CLOCK WIRES
-# The trees run on M4 to M7, whose resistance is under half of the platform's clock wire estimate. The model takes the platform's M5 figures, not the level's fitted ones, since the correction of bank_lead below was measured against them.
-set_wire_rc -clock -resistance 1.93005e-02 -capacitance 1.71593e-01
+# The trees run on M4 to M7 under the trunk's spacing rule. The model takes the figures of the extracted trunk: on the route of commit a03cb8a, the 13 two-pin BUFx16f trunk nets over 20 um had 0.01535 kohm and 0.1156 fF per um of their pins' span. The platform's M5 figures (0.0193 and 0.1716), used before, put the top's clk registers 126 ps later than extraction did (929.4 against 802.8 ps at SS), and the groups balanced on them spread over 160 ps once routed (678 to 840 ps), where the fitted figures read the same route within 41 ps a group and the register mean within 13 ps.
+set_wire_rc -clock -resistance 1.535e-02 -capacitance 1.156e-01
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -393,8 +393,8 @@ estimate_parasitics -placement
 # BANKS AGAINST REGISTERS
 # The banks' clock pins lead the top's registers by the bank's own latency, late-derated like the arrivals, and by bank_lead besides. Whichever side is early gets a delay chain at its spine's root.
 # On the route of commit abadb78 at SS, the paths into the banks kept at least +140 ps and the paths out of them to the steering registers missed by up to 64.7 ps, with the bank registers 55 ps after the top's. Bank registers 30 ps before the top's would leave both sides about 37 ps.
-# The wire model does not follow the routed trunk: on that route this stage read a lead of 300.9 ps (registers 868.0 ps, bank clock pins 567.1 ps), and the extracted wires gave 236.6 ps (743.0 and 506.4 ps in a session of the flow). A global-route estimate of the same tree read 315.8 ps, no closer. The target therefore adds the 64 ps by which the routed lead fell short.
-set bank_lead [expr {30.0 + 64.0}]
+# On the route of commit a03cb8a, the fitted clock wire model above read the lead 10 ps longer than extraction (339.7 against 329.3 ps), so the target adds those 10 ps. The 64 ps added before were measured against the platform's wire model, which read the same lead 60 ps too long.
+set bank_lead [expr {30.0 + 10.0}]
 set all_registers [concat {*}[dict values $groups]]
 set bank_names [lmap pin $bank_pins {format "%s/%s" [[$pin getInst] getName] [[$pin getMTerm] getName]}]
 set wanted [expr {1.05 * $bank_latency + $bank_lead}]
