@@ -259,6 +259,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 39,744
      - 93,582
      - `top_route_converged.rst`_
+   * - bank rebuild: scan enable in shift, fitted RC, 72 nm landings; make signoff-vlu_bank and release
+     - 31979ed (flow), 04d4f01 (sign-off)
+     - ``vlu_bank``
+     - GDS, sign-off and release runs
+     - +126.0 (sign-off)
+     - 0 (sign-off)
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 router markers, 0 judged DRC
+     - 17,590
+     - 5,572
+     - `bank_scan_enable_rc.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -276,3 +288,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_route_spread.rst: top_route_spread.rst
 .. _bank_margins_eco.rst: bank_margins_eco.rst
 .. _top_route_converged.rst: top_route_converged.rst
+.. _bank_scan_enable_rc.rst: bank_scan_enable_rc.rst

@@ -100,3 +100,25 @@ rewrites. Both rows are removed.
 
 Not checked here: the bank's eco stage with repairs on, and the bank in flat
 timing with the top of this session.
+
+Sign-off with the figures recorded
+----------------------------------
+
+``make signoff-vlu_bank THREADS=6`` then ran the whole sign-off on the same
+databases with ``--record`` (at commit 04d4f01, whose changes since 5b08cf7
+touch neither the bank's flow nor its configuration) and the floorplan
+check::
+
+    SIGNOFF PASS vlu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check_floorplan vlu_bank: 0 failed, 0 skipped
+
+The figures are those of the table above, and they now stand in
+runs/signoff.csv. ``signoff run signoff/vlu_bank.toml --release`` on the same
+databases::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vlu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant check passed with two survivors of the design's own bench noted
+(``store_valid`` and ``store_be[10]`` in ``entering_hit``, which the
+bank-level bench kills) and one control survivor (``rst_n_q`` stuck at 1).

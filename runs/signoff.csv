@@ -20,15 +20,15 @@ vlu_bank,bench_load_gbps,54.4
 vlu_bank,bench_load_latency_cycles,6
 vlu_bank,bench_workload_from_ns,763.8
 vlu_bank,bench_workload_to_ns,2175
-vlu_bank,cell_area_um2,2673.78
+vlu_bank,cell_area_um2,2706.84
 vlu_bank,core_area_um2,10398.1
 vlu_bank,die_area_um2,10862.2
 vlu_bank,excepted_endpoints,0
 vlu_bank,exceptions,1
-vlu_bank,hold_slack_ns,0.002297
+vlu_bank,hold_slack_ns,0.009539
 vlu_bank,period_ns,1.176
-vlu_bank,power_mw,25.9654
-vlu_bank,setup_slack_ns,-0.00161
+vlu_bank,power_mw,25.97
+vlu_bank,setup_slack_ns,0.126043
 vlu_bank,synth_cells,12709
 vlu_bank,timed_endpoints,17212
-vlu_bank,wire_length_um,198088
+vlu_bank,wire_length_um,197224
