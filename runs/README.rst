@@ -268,7 +268,7 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - +9.5 (sign-off, FF)
      - 0
      - 0 router markers, 0 judged DRC
-     - 17,590
+     - 17,594
      - 5,572
      - `bank_scan_enable_rc.rst`_
 
