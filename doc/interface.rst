@@ -46,7 +46,7 @@ Ports
    * - Scan
      - both clocks
      - north
-     - 3 ns in each direction in ``shift``, ``scan_en`` 530 ps in ``func``
+     - 3 ns in each direction in ``shift``, where ``scan_en`` is free; ``func`` holds ``scan_en`` low
 
 Budgets count from the mean clock arrival at the port registers. The
 requirements give no figure for ``res_ready``, the port drivers or the port
