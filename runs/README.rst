@@ -271,6 +271,30 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 17,594
      - 5,572
      - `bank_scan_enable_rc.rst`_
+   * - top against the rebuilt bank's views, fitted layer RC, scan-input delay cells
+     - a03cb8a
+     - ``vlu``
+     - GDS, not judged
+     - -39.2 (finish)
+     - -371.4 (finish)
+     - -62.6 (finish, SS)
+     - 0
+     - 0 router markers, not judged
+     - 49,042
+     - 94,108
+     - `top_clock_model.rst`_
+   * - top with the fitted clock wire model, from the clock tree
+     - 04d4f01
+     - ``vlu``
+     - global route (detailed route running)
+     - -53.2
+     - -1,666.5
+     - -76.9 (SS)
+     - 0
+     - not run
+     - 48,163
+     - 94,010
+     - `top_clock_model.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -289,3 +313,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _bank_margins_eco.rst: bank_margins_eco.rst
 .. _top_route_converged.rst: top_route_converged.rst
 .. _bank_scan_enable_rc.rst: bank_scan_enable_rc.rst
+.. _top_clock_model.rst: top_clock_model.rst
