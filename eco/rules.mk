@@ -36,6 +36,12 @@ eco_rtl_before_b := $(eco_design_a)
 eco_instances_a := u_arbiter
 eco_instances_b := u_arbiter u_regs
 eco_files = $(filter-out %/vlu_bank.sv,$(subst build/eco/,$(eco_dir)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')))
+# The patch tool's solver is python-sat, installed in a virtual environment of its own.
+eco_venv := build/venv-eco
+eco_python ?= $(eco_venv)/bin/python
+$(eco_venv)/bin/python:
+	python3 -m venv $(eco_venv)
+	$(eco_venv)/bin/pip install --quiet python-sat
 eco_kit_libs = $(wildcard $(foreach group,AO OA INVBUF SIMPLE,$(top_kit)/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_*.lib*)) \
   $(wildcard $(top_kit)/lib/NLDM/asap7sc7p5t_SEQ_[LR]VT_SS_nldm_220123.lib) $(bank_views)/vlu_bank_SS.lib
 
@@ -54,11 +60,11 @@ $(eco_dir)/$(1)/1_synth_keep.v: $(eco_dir)/$(1)/keep.stamp
 $(eco_dir)/$(1)/1_synth_keep_start.v: $(eco_dir)/$(1)/keep.stamp $(if $(filter b,$(1)),$(eco_dir)/a/sources.sha256)
 	$$(call run,vlu,keep_start,RTL="$$(call eco_files,$(eco_rtl_before_$(1)))" ECO_INSTANCES="$(eco_instances_$(1))" NETLIST=$$@ yosys -c flow/lib/eco_keep.tcl)
 
-# The patch from the start database's netlist to the reference netlist.
-$(eco_dir)/$(1)/patch.stamp: $(eco_from_$(1))/6_final.odb $(eco_dir)/$(1)/1_synth.v $(eco_dir)/$(1)/1_synth_keep.v $(eco_dir)/$(1)/1_synth_keep_start.v flow/lib/eco_cones.py FORCE
+# The patch from the start database's netlist to the reference netlist. It is written only when the solver proves the patched netlist equal to the reference.
+$(eco_dir)/$(1)/patch.stamp: $(eco_from_$(1))/6_final.odb $(eco_dir)/$(1)/1_synth.v $(eco_dir)/$(1)/1_synth_keep.v $(eco_dir)/$(1)/1_synth_keep_start.v flow/lib/eco_rectify.py flow/lib/eco_cones.py FORCE
 	$$(stamp)
-$(eco_dir)/$(1)/patch.tcl: $(eco_dir)/$(1)/patch.stamp
-	$$(call run,vlu,patch,python3 flow/lib/eco_cones.py --old $(eco_from_$(1))/6_final.v --new $(eco_dir)/$(1)/1_synth.v \
+$(eco_dir)/$(1)/patch.tcl: $(eco_dir)/$(1)/patch.stamp | $(eco_python)
+	$$(call run,vlu,patch,$(eco_python) flow/lib/eco_rectify.py --old $(eco_from_$(1))/6_final.v --new $(eco_dir)/$(1)/1_synth.v \
 	  --old-keep $(eco_dir)/$(1)/1_synth_keep_start.v --new-keep $(eco_dir)/$(1)/1_synth_keep.v \
 	  --instances $(eco_instances_$(1)) --prefix eco_$(1) --out $$@ --liberty $$(eco_kit_libs))
 
