@@ -55,7 +55,7 @@ macro's typical-only view and are estimates.
 | Four-state | no unknown control output after reset | pass | `make four-state` (abadb78) |
 | Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top); bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, abadb78 top) |
 | Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, abadb78 top) |
-| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches done (stepping B: 12 of 12 runs, mutants 30/30 and 20/20, coverage 100%); the physical ECO A came to 964 gates and failed equivalence (listed miss) | runs/eco_a_starvation.rst, runs/eco_stepping_b_first.rst |
+| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches done (stepping B: 12 of 12 runs, mutants 30/30 and 20/20, coverage 100%); ECO A's patch: 808 gates unproven (first tool), 1,605 gates proven equivalent (second tool), against 200 (listed miss) | runs/eco_a_starvation.rst, runs/eco_stepping_b_first.rst, runs/eco_stepping_b_second.rst |
 
 ## Status
 
@@ -85,8 +85,12 @@ these figures were written (runs/top_clock_model.rst).
 Stepping B is not signed off and its hand-off views are not built. The
 bench of stepping B passes, and ECO A's reason is recorded (a waiting half
 issued 151 cycles late against a stream of 256-bit loads, bound 1). The
-patch tool's first physical ECO A on a copy of the routed top needed 964
-gates and failed equivalence (runs/eco_stepping_b_first.rst).
+first patch tool's physical ECO A on a copy of the routed top needed 964
+gates and failed equivalence (runs/eco_stepping_b_first.rst). The second
+tool proves its patch equal to the patched RTL, and ECO A's proven patch has
+1,605 gates against the 200-cell goal, because synthesis folded the changed
+arbiter signals into the gates behind them (runs/eco_stepping_b_second.rst).
+The patch was not placed or routed, and ECO B was not run with it.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
