@@ -295,6 +295,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 48,163
      - 94,010
      - `top_clock_model.rst`_
+   * - ECO A patch, proven by SAT
+     - f4fbc49
+     - ``vlu`` (ECO A)
+     - logic patch only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 1,605 gates added
+     - n/a
+     - `eco_stepping_b_second.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -314,3 +326,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_route_converged.rst: top_route_converged.rst
 .. _bank_scan_enable_rc.rst: bank_scan_enable_rc.rst
 .. _top_clock_model.rst: top_clock_model.rst
+.. _eco_stepping_b_second.rst: eco_stepping_b_second.rst
