@@ -865,26 +865,10 @@ def main():
         raise SystemExit(f"eco_cones: on fresh values the patched netlist is wrong at {len(wrong)} endpoints: " + ", ".join(wrong[:20]))
 
     # PATCH FILE
-    def item(text):
-        return "{" + text + "}"
-
-    with open(arguments.out, "w") as file:
-        file.write(f"set patch_prefix {arguments.prefix}\n")
-        file.write("set patch_gates {\n")
-        for master, connections in gates:
-            pins = " ".join(f"{pin} {item(net)}" for pin, net in sorted(connections.items()))
-            file.write(f"  {{{master} {{{pins}}}}}\n")
-        file.write("}\nset patch_flops {\n")
-        for register, flop in sorted(flops.items()):
-            file.write(f"  {{{item(register[4:])} {flop['clock']} {item(outputs['flop:' + register])} {item(flop['output'])}}}\n")
-        file.write("}\nset patch_drives {\n")
-        for net in sorted(drives):
-            file.write(f"  {{{item(net)} {item(outputs[net])} {item(old_outputs.get(net, ''))}}}\n")
-        file.write("}\nset patch_points {\n")
-        for key in sorted(reconnect):
-            inst, pin = ("", key[5:]) if key.startswith("port:") else key.rsplit("/", 1)
-            file.write(f"  {{{item(inst)} {item(pin)} {item(outputs['point:' + key])}}}\n")
-        file.write("}\n")
+    write_patch(arguments.out, arguments.prefix, gates,
+                [(register[4:], flop["clock"], outputs["flop:" + register], flop["output"]) for register, flop in sorted(flops.items())],
+                [(net, outputs[net], old_outputs.get(net, "")) for net in sorted(drives)],
+                [(key, outputs["point:" + key]) for key in sorted(reconnect)])
     kinds = collections.Counter(master for master, _ in gates)
     print(f"eco_cones: {len(changed)} changed endpoints, {len(cuts)} candidate cuts, {len(kept)} kept, "
           f"{len(left)} endpoints patched directly, {len(gates)} gates "
@@ -896,6 +880,30 @@ def main():
         print(f"  endpoint {key}")
     for register in sorted(flops):
         print(f"  flop {register[4:]} on {flops[register]['clock']}")
+
+
+def write_patch(path, prefix, gates, flops, drives, points):
+    """Patch file for eco_patch.tcl: gates, new flops (name, clock, D net, Q net), re-driven nets (net, new driver, old driver) and reconnected endpoints (key, net)."""
+    def item(text):
+        return "{" + text + "}"
+
+    with open(path, "w") as file:
+        file.write(f"set patch_prefix {prefix}\n")
+        file.write("set patch_gates {\n")
+        for master, connections in gates:
+            pins = " ".join(f"{pin} {item(net)}" for pin, net in sorted(connections.items()))
+            file.write(f"  {{{master} {{{pins}}}}}\n")
+        file.write("}\nset patch_flops {\n")
+        for name, clock, data, output in flops:
+            file.write(f"  {{{item(name)} {clock} {item(data)} {item(output)}}}\n")
+        file.write("}\nset patch_drives {\n")
+        for net, driver, old_driver in drives:
+            file.write(f"  {{{item(net)} {item(driver)} {item(old_driver)}}}\n")
+        file.write("}\nset patch_points {\n")
+        for key, net in points:
+            inst, pin = ("", key[5:]) if key.startswith("port:") else key.rsplit("/", 1)
+            file.write(f"  {{{item(inst)} {item(pin)} {item(net)}}}\n")
+        file.write("}\n")
 
 
 def new_points_net(netlist, key, mapping):

@@ -14,7 +14,7 @@ import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_cones import BUFFER, MASK, Netlist, Simulation, endpoints, random_word, read_liberty, registers_of  # noqa: E402
+from eco_cones import BUFFER, MASK, Netlist, Simulation, endpoints, random_word, read_liberty, registers_of, write_patch  # noqa: E402
 
 try:
     from pysat.solvers import Solver
@@ -423,6 +423,15 @@ def main():
             gates.append([cell.name, connections])
             return name
 
+        def patch_of(gates, drives):
+            view = {"gates": {}, "drives": dict(drives)}
+            for master, connections in gates:
+                cell = cells[master]
+                for pin in cell.outputs:
+                    if pin in connections:
+                        view["gates"][connections[pin]] = (cell, pin, {other: net for other, net in connections.items() if other != pin})
+            return view
+
         drives = {}
         for net in sorted(kept, key=lambda net: old_sim.depth[net]):
             drives[net] = build(new_keep, new_keep_sim, kept[net][1], reuse)
@@ -431,25 +440,13 @@ def main():
                 gates.append(["INVx1_ASAP7_75t_L", {"A": drives[net], "Y": name}])
                 drives[net] = name
         # An endpoint that is rebuilt may read any routed net that the solver proves right in the patched netlist, in the cuts' fan-out too, since a register input or port closes no loop.
-        drive_view = {"gates": {}, "drives": dict(drives)}
-        for master, connections in gates:
-            cell = cells[master]
-            for pin in cell.outputs:
-                if pin in connections:
-                    drive_view["gates"][connections[pin]] = (cell, pin, {other: net for other, net in connections.items() if other != pin})
-        after_cuts = finder(View("after_cuts", old, source_key, drive_view), patched_candidates, Encoder(source_key))
+        after_cuts = finder(View("after_cuts", old, source_key, patch_of(gates, drives)), patched_candidates, Encoder(source_key))
         reconnect = {key: build(new, new_sim, points[key], after_cuts) for key in sorted(left)}
         log(f"patch: {len(kept)} re-driven nets, {len(reconnect)} reconnected endpoints, {len(gates)} gates, {len(patch_inputs)} routed nets read")
 
         # PROOF
         # The patched routed netlist is encoded with its re-driven nets and reconnected endpoints, and every endpoint is proven equal to the new netlist's. Internal nets of equal simulated value are proven first, in order of depth, so that each endpoint query stays small.
-        patch_view = {"gates": {}, "drives": dict(drives)}
-        for master, connections in gates:
-            cell = cells[master]
-            for pin in cell.outputs:
-                if pin in connections:
-                    patch_view["gates"][connections[pin]] = (cell, pin, {other: net for other, net in connections.items() if other != pin})
-        patched = View("patched", old, source_key, patch_view)
+        patched = View("patched", old, source_key, patch_of(gates, drives))
         reference = View("new", new, source_key)
         proof = Encoder(source_key)
         swept = 0
@@ -480,23 +477,9 @@ def main():
         return 0
 
     # PATCH FILE
-    def item(text):
-        return "{" + text + "}"
-
-    with open(arguments.out, "w") as file:
-        file.write(f"set patch_prefix {arguments.prefix}\n")
-        file.write("set patch_gates {\n")
-        for master, connections in gates:
-            pins = " ".join(f"{pin} {item(net)}" for pin, net in sorted(connections.items()))
-            file.write(f"  {{{master} {{{pins}}}}}\n")
-        file.write("}\nset patch_flops {\n}\nset patch_drives {\n")
-        for net in sorted(drives):
-            file.write(f"  {{{item(net)} {item(drives[net])} {{}}}}\n")
-        file.write("}\nset patch_points {\n")
-        for key in sorted(reconnect):
-            inst, pin = ("", key[5:]) if key.startswith("port:") else key.rsplit("/", 1)
-            file.write(f"  {{{item(inst)} {item(pin)} {item(reconnect[key])}}}\n")
-        file.write("}\n")
+    write_patch(arguments.out, arguments.prefix, gates, [],
+                [(net, drives[net], "") for net in sorted(drives)],
+                [(key, reconnect[key]) for key in sorted(reconnect)])
     kinds = collections.Counter(master for master, _ in gates)
     print(f"eco_rectify: {len(changed)} changed endpoints, {len(cuts)} candidate cuts, {len(kept)} kept, "
           f"{len(reconnect)} endpoints patched directly, {len(gates)} gates "
