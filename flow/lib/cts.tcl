@@ -23,11 +23,16 @@ estimate_parasitics -placement
 read_constraints flow/$level/func.sdc
 
 # TIMING REPAIR
-repair_timing -setup -skip_last_gasp
-unset_dont_use $hold_cells
-# Hold is repaired with the scan inputs free, so that the shift paths into the scan inputs get their buffers with the functional ones.
-repair_with_free_inputs {
-  repair_timing -hold -hold_margin $hold_margin
+# A level may bring its own setup and hold repair in clock_timing_script.
+if {[info exists clock_timing_script]} {
+  source $clock_timing_script
+} else {
+  repair_timing -setup -skip_last_gasp
+  unset_dont_use $hold_cells
+  # Hold is repaired with the scan inputs free, so that the shift paths into the scan inputs get their buffers with the functional ones.
+  repair_with_free_inputs {
+    repair_timing -hold -hold_margin $hold_margin
+  }
 }
 
 # LEGALIZATION

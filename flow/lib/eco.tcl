@@ -53,10 +53,15 @@ switch $eco_repair {
   full {
     repair_clock_slew TT 56.0
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 5 -skip_last_gasp
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $hold_cells
+    # A level may bring its own setup and hold repair in eco_timing_script.
+    if {[info exists eco_timing_script]} {
+      source $eco_timing_script
+    } else {
+      repair_timing -setup -setup_margin 5 -skip_last_gasp
+      unset_dont_use $hold_cells
+      repair_timing -hold -hold_margin $hold_margin
+      set_dont_use $hold_cells
+    }
   }
   default {
     utl::error FLW 77 "eco_repair is $eco_repair, not off, light or full"

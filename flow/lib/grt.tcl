@@ -27,7 +27,10 @@ repair_with_free_inputs {
 }
 repair_timing -setup -setup_margin [dict get $route_margins setup] -skip_last_gasp
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin [dict get $route_margins hold]
+# A level may leave functional hold to the clock stage and the eco stage, where the global-route estimate of its clock wires is too far from the routed tree to repair against.
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  repair_timing -hold -hold_margin [dict get $route_margins hold]
+}
 repair_scan_hold [dict get $route_margins scan_hold]
 set_dont_use $hold_cells
 detailed_placement

@@ -579,3 +579,47 @@ foreach {name cell} $plan {
 utl::info FLW 79 "[expr {[llength $plan] / 2}] delay cells at scan inputs for a hold margin of $scan_hold_margin ps"
 detailed_placement
 estimate_parasitics -placement
+
+# REGISTER INPUT HOLD
+# Input budgets count from the reference register's late clock, and hold ends at the capture register's early one, so the 5% derates on the tree alone ask about 70 ps of every input path against a -min of 0. The flow's hold repair buffered the input nets ahead of their fanout, and on the run of commit 5ee2403 an HB4 on req0_set[1] drove 15 loads, its long paths among them (-167.5 ps setup after the tree). Every register data pin short of the margin therefore gets delay cells of its own, where its setup slack covers twice the delay. The cells are not marked dont_touch, since the flow's hold repair then stops on their drivers (RSZ-3009, no loads to buffer).
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints flow/$level/func.sdc
+set data_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set data_hold_delays {39.0 55.0 70.0 85.0}
+set data_hold_margin 20.0
+set data_pins [get_pins -of_objects [all_registers -cells] -filter "name == D"]
+set data_hold_count 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set plan {}
+  foreach pin $data_pins {
+    set hold [get_property $pin slack_min]
+    if {$hold eq "INF" || $hold >= $data_hold_margin} continue
+    set gap [expr {$data_hold_margin - $hold}]
+    set setup [get_property $pin slack_max]
+    set choice 3
+    foreach delay $data_hold_delays index {0 1 2 3} {
+      if {$delay >= $gap} {
+        set choice $index
+        break
+      }
+    }
+    if {$setup ne "INF" && $setup < 2 * [lindex $data_hold_delays $choice] + $data_hold_margin} continue
+    lappend plan [get_full_name $pin] [lindex $data_hold_cells $choice]
+  }
+  if {![llength $plan]} break
+  foreach {name cell} $plan {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $cell -buffer_name data_hold \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  incr data_hold_count [expr {[llength $plan] / 2}]
+  estimate_parasitics -placement
+}
+utl::info FLW 80 "$data_hold_count delay cells at register data pins for a hold margin of $data_hold_margin ps"
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The clock stage repairs setup and hold with the level's own script (see that file).
+set clock_timing_script flow/vlu/timing_repair.tcl

@@ -1,3 +1,4 @@
 # ECO SETTINGS
-# Read by the eco stage through the level's setup. Repairs on the routed database are off. The light repairs (2 buffers and 75 upsized cells, 126 nets routed again) reached zero markers in four passes and 57 minutes at 4 threads, but their timing on extracted wires has not been judged.
-set eco_repair off
+# Read by the eco stage through the level's setup. Functional hold is not repaired at global route (see ROUTING in the setup), so the routed top is repaired in full on its extracted wires, with its own setup and hold repair.
+set eco_repair full
+set eco_timing_script flow/vlu/timing_repair.tcl

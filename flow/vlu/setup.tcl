@@ -35,9 +35,10 @@ set m9_resistance 8.9e-3
 set pdn_halo 0.1
 
 # PLACEMENT
-# At a target density of 0.62 the join and the result queue packed the east strip between y = 250 and 450 um to 64% of its area and 22 pins per square um, where most router markers then stood, and the first detailed-route pass took 82 minutes. The strips are less than a fifth full, so the target is 0.40, and routability-driven placement spreads what is still crowded.
+# At a target density of 0.62 the join and the result queue packed the east strip between y = 250 and 450 um to 64% of its area and 22 pins per square um, where most router markers then stood, and the first detailed-route pass took 82 minutes. The strips are less than a fifth full, so the target is 0.40.
+# Routability-driven placement is off. Its estimate never reached its target here (1.19 against 1.01 after 25 passes), it inflated the cells threefold, and the placer then diverged (GPL-0305) with the overflow stuck between 0.12 and 0.19.
 set place_density 0.40
-set place_routability 1
+set place_routability 0
 set spare_cells flow/vlu/spares.tcl
 
 # CLOCK TREE
@@ -56,6 +57,8 @@ set ::ready_reserve 120
 # Margins of the repairs at global route, in ps and percent of the slew limit.
 # The scan inputs' own hold margin covers what detailed routing took from the scan paths of the route of commit abadb78 (+7.3 ps at global route, -15.6 ps at sign-off). Delay there costs functional paths nothing.
 set route_margins {setup 15 hold 10 slew 20 scan_hold 30}
+# Global route estimates the clock wires from the layer table, which is fitted to dense signal wires, while the clock stage's model is fitted to the routed trunk. On the run of commit 5ee2403 the clock stage left no hold miss, and global route then read -36.3 ps on 1,917 endpoints, mostly the request inputs, whose capture registers it put later against the reference register than the clock stage's model did. Functional hold is therefore repaired at the clock stage and on the extracted wires of the eco stage, not here.
+set route_hold_repair 0
 # Wire resistance in kohm/um and capacitance in fF/um by layer, written by scripts/fit_layer_rc.py from the sign-off extraction of the routed top of commit abadb78 (the larger of the fit and the platform's figure). M5 and M7 came out 21% and 50% more capacitive than the platform's figures, since the long nets over the banks run densely there.
 set layer_rc {
   M2 {4.6231e-02 1.8454e-01}

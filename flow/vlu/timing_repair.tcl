@@ -1,0 +1,92 @@
+# SETUP AND HOLD REPAIR
+# The clock stage and the eco stage source this in place of the flow's own repair. Every input path needs about 60 ps of hold at FF against the reference register, which is about 160 ps at SS. The flow's hold repair put that delay on nets that the long paths share: on the run of commit 5ee2403, four HB4 cells sat on the request inputs' paths into the arbiter's fault index (-212.7 ps setup after the tree). Delay cells on failing setup paths are therefore taken out, setup is repaired, and each hold miss then gets its delay on the pin of its shortest path that has the most setup slack, where it delays the fewest long paths.
+set hold_delays {HB1xp67_ASAP7_75t_L 39.0 HB2xp67_ASAP7_75t_L 55.0 HB3xp67_ASAP7_75t_L 70.0 HB4xp67_ASAP7_75t_L 85.0}
+set fast_ratio 2.6
+set setup_guard 10.0
+
+# Instance pins of a path, from its start to its end.
+proc path_pins {path_end} {
+  set pins {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# DELAY CELLS ON FAILING SETUP PATHS
+set removed {}
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  foreach pin [path_pins $path_end] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match HB* [get_property $cell ref_name]] && [get_property $pin direction] eq "input"} {
+      dict set removed [get_full_name $cell] 1
+    }
+  }
+}
+set removed [dict keys $removed]
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+utl::info FLW 81 "timing repair: [llength $removed] delay cells taken off failing setup paths"
+
+# SETUP
+repair_timing -setup -setup_margin 5 -skip_last_gasp
+
+# HOLD AT THE SHORT PATHS' OWN PINS
+unset_dont_use $hold_cells
+set inserted 0
+set unfixed 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set plan {}
+  set unfixed 0
+  # Path ends go stale once the timer updates, so the paths are read out before any slack is asked for.
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pins {}
+    foreach pin [path_pins $path_end] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend misses [expr {$hold_margin - [$path_end slack] * 1e12}] $pins
+  }
+  foreach {need pins} $misses {
+    set best {}
+    set best_setup -1e9
+    foreach name $pins {
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup eq "INF"} {
+        set setup 1e9
+      }
+      if {$setup > $best_setup} {
+        set best $name
+        set best_setup $setup
+      }
+    }
+    set choice {}
+    foreach {cell delay} $hold_delays {
+      if {$delay + $setup_guard > $best_setup} break
+      set choice $cell
+      if {$delay / $fast_ratio >= $need} break
+    }
+    if {$choice eq {}} {
+      incr unfixed
+      continue
+    }
+    if {![dict exists $plan $best]} {
+      dict set plan $best $choice
+    }
+  }
+  if {![dict size $plan]} break
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name cell} $plan {
+    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+    insert_buffer -load_pins [get_pins $name] -buffer_cell $cell -buffer_name eco_hold \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  incr inserted [dict size $plan]
+}
+set_dont_use $hold_cells
+utl::info FLW 82 "timing repair: $inserted delay cells at the short paths' pins, $unfixed hold endpoints without room"
