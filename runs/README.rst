@@ -286,7 +286,7 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
    * - top with the fitted clock wire model, from the clock tree
      - 04d4f01
      - ``vlu``
-     - global route (detailed route running)
+     - global route (its detailed route was stopped unfinished)
      - -53.2
      - -1,666.5
      - -76.9 (SS)
@@ -307,6 +307,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 1,605 gates added
      - n/a
      - `eco_stepping_b_second.rst`_
+   * - ECO A patch, functions of routed nets (clock-tree netlist)
+     - b3f6580
+     - ``vlu`` (ECO A)
+     - logic patch only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 1,059 gates added
+     - n/a
+     - `eco_stepping_b_third.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -327,3 +339,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _bank_scan_enable_rc.rst: bank_scan_enable_rc.rst
 .. _top_clock_model.rst: top_clock_model.rst
 .. _eco_stepping_b_second.rst: eco_stepping_b_second.rst
+.. _eco_stepping_b_third.rst: eco_stepping_b_third.rst
