@@ -1,0 +1,102 @@
+Top rebuilt: placement and input hold
+=====================================
+
+The top was built again from synthesis on a new build host, against the
+committed snapshot of the bank's views. The bank, rebuilt beside it from the
+same files at 7 threads, gave views identical to the snapshot, and
+``make signoff-vlu_bank`` passed again with the figures of commit 04d4f01
+(setup +126.0 ps, hold +9.5 ps). The top did not reproduce: its placement
+failed, and its clock stage missed setup by far more than before. This record
+covers both causes and the fixes of commit ea35145.
+
+Placement
+---------
+
+With the settings of commit 5ee2403 (target density 0.40, routability-driven,
+8 threads) the global placer diverged::
+
+    [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+    [INFO GPL-1012] Total routability artificial inflation: 8601.15 (+204.37%)
+    [INFO GPL-1013] Total timing-driven delta area: -3640.06 (-86.49%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The routability loop never reached its target (1.19 against 1.01 after 25
+passes) and left the cells inflated threefold. The final pass then held the
+overflow at 0.12 while its density penalty grew to 1e31. A trial that only
+kept the timing-driven passes from swapping cells
+(``-keep_resize_below_overflow 0``) diverged the same way at 0.19, so the
+swap was not the cause. Routability-driven placement is now off for the top.
+The density target of 0.40 alone spreads the cells over the strips, and the
+placement passed in 3 minutes with +69.8 ps of setup and no overflow in the
+congestion estimate.
+
+Input hold at the clock stage
+-----------------------------
+
+Input budgets count from the reference register's late clock arrival, and
+hold ends at the capture register's early one. With 5% derates on a tree of
+about 665 ps, every input path therefore needs about 60 ps at FF even against
+a register near the mean, which is about 160 ps at SS. The flow's hold repair
+found 2,025 endpoints and put its delay on the input nets ahead of their
+fanout::
+
+    [INFO RSZ-0046] Found 2025 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3093 hold buffers.
+    worst slack max -167.5
+
+On the worst path an HB4 on ``req0_set[1]`` drove 15 loads (164 ps), the
+long paths into ``u_arbiter.issue0_after_store`` among them.
+
+We made two changes.
+
+* Delay cells at register data pins (``flow/vlu/clock.tcl``). Every data pin
+  short of 20 ps of hold gets cells of its own where its setup slack covers
+  twice their delay (``FLW-0080``, 6,215 cells). With the flow's hold repair
+  still after it, that repair still put four HB4 cells on the request inputs'
+  paths into ``u_arbiter.issue1_fault_index`` (-212.7 ps).
+* A path-aware repair (``flow/vlu/timing_repair.tcl``), which the clock stage
+  and the eco stage run in place of the flow's setup and hold repair. Delay
+  cells on failing setup paths are taken out, setup is repaired, and each
+  hold miss is then delayed at the pin of its shortest path that has the most
+  setup slack, so the delay lands on the short branch, not on the shared
+  input net. Tried on the clock-tree database of the -212.7 ps run, it took
+  12 delay cells off, and the flow's setup repair and 32 new delay cells then
+  gave +0.3 ps of setup and -3.0 ps of hold, in 11 s.
+
+Functional hold is no longer repaired at global route. Global route estimates
+the clock wires from the layer table, which is fitted to dense signal wires,
+while the clock stage's model is fitted to the routed trunk
+(runs/top_clock_model.rst). On a run with the clock stage clean, global route
+read -36.3 ps on 1,917 endpoints, mostly request inputs, and its repair would
+have put back the delay that the clock stage had just kept off the long
+paths. Hold is judged again on extracted wires in the eco stage, which now
+runs the full repair with the same script.
+
+Figures
+-------
+
+Flow reports at SS in ``func`` (hold at the worst of SS and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Flow of 5ee2403 (placement without routability)
+     - Commit ea35145
+   * - placement
+     - +72.1 setup, +6.3 hold
+     - +69.8 setup, +5.7 hold
+   * - clock tree
+     - -167.5 setup, 3,093 hold buffers
+     - -14.3 setup, -35.4 hold (tns -121.1), 891 repair delay cells
+   * - global route, before repair
+     - not reached
+     - -120.0 setup, -44.8 hold (estimate)
+   * - global route, after repair
+     - not reached
+     - -40.9 setup (tns -1,106.8), -47.4 hold (estimate, not repaired)
+
+The remaining hold misses at the clock stage are request inputs into
+``u_arbiter.issue1_fault_index`` (-35.4 ps at SS): every pin on their
+shortest paths also carries a long path with less setup slack than the
+smallest delay cell needs.
