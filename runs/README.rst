@@ -295,6 +295,42 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 48,163
      - 94,010
      - `top_clock_model.rst`_
+   * - top placement, routability-driven, new build host
+     - 5ee2403
+     - ``vlu``
+     - placement failed (GPL-0305)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top_hold_repair.rst`_
+   * - top, placement without routability, the flow's hold repair at the clock stage
+     - 5ee2403 with ea35145's placement setting
+     - ``vlu``
+     - clock tree
+     - -167.5
+     - -4,950.4
+     - +0.7 (after 3,093 hold buffers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top_hold_repair.rst`_
+   * - top with data-pin delay cells and the path-aware repair
+     - ea35145
+     - ``vlu``
+     - GDS, sign-off run (DRC unfinished)
+     - -2.7 (sign-off)
+     - -4.4 (sign-off)
+     - -7.7 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC not finished
+     - not counted
+     - not counted
+     - `top_hold_repair.rst`_
    * - ECO A patch, proven by SAT
      - f4fbc49
      - ``vlu`` (ECO A)
@@ -340,3 +376,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_clock_model.rst: top_clock_model.rst
 .. _eco_stepping_b_second.rst: eco_stepping_b_second.rst
 .. _eco_stepping_b_third.rst: eco_stepping_b_third.rst
+.. _top_hold_repair.rst: top_hold_repair.rst

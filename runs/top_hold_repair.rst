@@ -100,3 +100,73 @@ The remaining hold misses at the clock stage are request inputs into
 ``u_arbiter.issue1_fault_index`` (-35.4 ps at SS): every pin on their
 shortest paths also carries a long path with less setup slack than the
 smallest delay cell needs.
+
+Route, eco stage and sign-off
+-----------------------------
+
+The detailed route ran at 14 threads, to save time, and reached 0 markers
+in 8 passes (76 minutes; 21,452, 3,921, 3,542, 197, 41, 2, 1, 0). On the
+extracted wires, before any repair, the flow read -12.6 ps of setup (request
+inputs into ``u_arbiter.issue0_fault_index``) and -31.8 ps of hold, far from
+the global-route estimate of -40.9 and -47.4 ps. The eco stage then ran the
+full repair::
+
+    [INFO RSZ-0038] Inserted 64 buffers in 65 nets.
+    [INFO FLW-0081] timing repair: 0 delay cells taken off failing setup paths
+    [INFO RSZ-0094] Found 8 endpoints with setup violations.
+    [INFO FLW-0082] timing repair: 524 delay cells at the short paths' pins, 0 hold endpoints without room
+    [INFO FLW-0070] eco: 987 nets to route again
+
+Its first route session stopped on DRT-1231 at a scan enable pin that no
+repair touched, and the second reached 0 markers in 7 passes. The finish
+stage read -16.4 ps of setup and +4.1 ps of hold.
+
+``make signoff-vlu`` on this build (the files and the pending list of commit
+ea35145) gave, with DRC and the levels check still running when these notes
+were written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - abadb78
+     - This build
+   * - setup, SS
+     - -64.7 ps, 92 endpoints
+     - -2.7 ps, 2 endpoints (``res_ready`` into a result-queue gate enable)
+   * - hold
+     - -15.6 ps SS, -8.2 ps FF, scan paths
+     - -7.7 ps FF, -3.6 ps TT, 3 endpoints (fault-mask inputs into ``u_arbiter.issue1_fault_index``)
+   * - slew (electrical)
+     - 65 pins over, worst 400.4 ps
+     - pass
+   * - clock slew, TT
+     - 126.9 ps on 11 pins
+     - 211 ps on 74 pins (worst ``steer_data[508]``)
+   * - port-register skew, SS
+     - pass
+     - 70.4 ps against 58.8 on 3 registers
+   * - rtl
+     - pass
+     - 5 of 8,046 registers' next states differ from the RTL
+   * - crossings
+     - pass
+     - failed in ``shift``: the reset synchronisers had entries for ``func`` only; entries for ``shift`` were added and ``--only crossings`` then passed (9 of 9)
+   * - IR drop, LVS, routing, gate-level simulation, equivalence
+     - pass
+     - pass
+
+Not done
+--------
+
+* DRC, the levels check and the run's record had not finished when these
+  notes were written. The M6.W.2 and M4.W.3 rows therefore stay as they were.
+* The clock slew, port skew and rtl misses were not analysed. equiv proves
+  the final netlist equal to the synthesized one, so the rtl miss lies
+  between the RTL and synthesis or in the check's register matching
+  (``unmatched registers u_arbiter.fill_match_issue0[0]`` in its log).
+* Flat timing, the clock report, the ready reserve and the top's scan shift
+  were not run on this build. The top's layout picture is
+  ``runs/vlu_route_hold_repair.png``.
+* The route ran at 14 threads, the earlier stages at 8, so a rebuild at 8
+  threads will not repeat this route exactly.

@@ -60,6 +60,20 @@ modes = ["func"]
 reason = "the AXI reset is asynchronous at the pin and enters a two-flop synchroniser on axi_clk"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.capture_q"]
+modes = ["shift"]
+reason = "in shift the synchroniser's first stage still takes the core reset asynchronously on its shift clock; the tester holds the resets steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.capture_q"]
+modes = ["shift"]
+reason = "in shift the synchroniser's first stage still takes the AXI reset asynchronously on its shift clock; the tester holds the resets steady while it shifts"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_bank*.scan_in"]

@@ -10,7 +10,7 @@ both load pipes, stores and fills under the ordering rules, steers the bank
 outputs onto two 256-bit result ports, joins split pairs and holds the
 AXI4-Lite register block.
 
-<img src="runs/vlu_route_converged.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
+<img src="runs/vlu_route_hold_repair.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
 
 The routed top (`vlu`, 210.9 x 733.9 um): the eight bank partitions
 (`vlu_bank`, 138.7 x 78.3 um each) in one column, the top's logic in the
@@ -22,19 +22,22 @@ Stepping A: the bank is signed off, the top is not. Every figure names the
 run record and the commit of the committed files that produced it. The bank
 was rebuilt from synthesis with the flow of commit 31979ed and judged by
 `make signoff-vlu_bank` and `signoff run --release` at commit 04d4f01
-(runs/bank_scan_enable_rc.rst). The top's last sign-off run is that of
-`make signoff` at commit abadb78 (runs/top_route_converged.rst); two builds of
-the top since then are recorded in runs/top_clock_model.rst, and neither has
-been judged by the sign-off command. Figures on SRAM paths rest on the
+(runs/bank_scan_enable_rc.rst). Rebuilt again on a new build host with the
+files of commit ea35145, it gave views identical to the committed snapshot,
+and `make signoff-vlu_bank` passed with the same figures. The top's latest
+sign-off figures come from `make signoff-vlu` on its build of commit ea35145
+(runs/top_hold_repair.rst), whose DRC and levels checks had not finished when
+this was written; the last complete top run is that of `make signoff` at
+commit abadb78 (runs/top_route_converged.rst). Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL at abadb78 (21 checks pass; DRC, slack, clocks, electrical and levels open); not run since | runs/top_route_converged.rst (abadb78) |
+| Sign-off, top | SIGNOFF PASS | not signed off: on the ea35145 build setup, hold, clock slew, port skew, rtl and crossings fail (the crossings entries for shift were added after it), 21 checks pass, DRC and levels unfinished; SIGNOFF FAIL at abadb78 | runs/top_hold_repair.rst (ea35145); runs/top_route_converged.rst (abadb78) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Core clock, top | the same | -64.7 ps at SS on 92 endpoints (bank-0 outputs to the steering registers), listed with three attempts | runs/top_route_converged.rst (abadb78); runs/top_clock_model.rst |
-| Hold | met at every corner, both levels | bank +9.5 ps at FF; top -15.6 ps at SS, -8.3 ps at TT, -8.2 ps at FF on scan paths inside the top | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_route_converged.rst (abadb78) |
+| Core clock, top | the same | -2.7 ps at SS on 2 endpoints (`res_ready` into a result-queue clock gate enable), listed with four attempts | runs/top_hold_repair.rst (ea35145) |
+| Hold | met at every corner, both levels | bank +9.5 ps at FF; top -7.7 ps at FF and -3.6 ps at TT on 3 request inputs into the arbiter's fault index | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_hold_repair.rst (ea35145) |
 | Flat timing | own script, both levels' netlists and parasitics | setup -68.5 ps at SS, hold -15.6 ps at SS and -13.9 ps at FF inside `u_bank7` (not run on the rebuilt bank) | `make flat-timing` (abadb78) |
 | Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and on the final netlists of both levels | signoff bench (04d4f01); `make netlist-bench` (abadb78) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
@@ -48,14 +51,14 @@ macro's typical-only view and are estimates.
 | DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: LVS passes, DRC M6.W.2 (971) and M4.W.3 (897, a `tool:` row; `make sram-markers` stands in) at abadb78, whose causes are changed in the flow but not judged again | as above; `make sram-markers` (88d9d54) |
 | SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (abadb78) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
-| Register clock, top | skew and insertion reported | `clk` registers 692.3 ps mean and 114.0 ps skew at SS, bank clock pins 474.9 ps; clock slew 126.9 ps at TT on 11 pins (listed) | `make clock-report` (abadb78) |
+| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 211 ps at TT on 74 pins; port-register skew 70.4 ps against 58.8 on 3 registers (sign-off, ea35145 build); `make clock-report` not run on it | runs/top_hold_repair.rst (ea35145) |
 | Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.39% at 224.2 mW | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_route_converged.rst (abadb78) |
 | Ready/grant/W reserve | 120 ps (DR-10) | ready +179.2 ps, grant +221.7 ps, W capture +142.2 ps at SS | `make ready-reserve` (abadb78) |
 | Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank`, `make scan-shift-top` (abadb78) |
 | Four-state | no unknown control output after reset | pass | `make four-state` (abadb78) |
 | Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top); bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, abadb78 top) |
 | Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, abadb78 top) |
-| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches done (stepping B: 12 of 12 runs, mutants 30/30 and 20/20, coverage 100%); ECO A's patch: 808 gates unproven (first tool), 1,605 gates proven equivalent (second tool), against 200 (listed miss) | runs/eco_a_starvation.rst, runs/eco_stepping_b_first.rst, runs/eco_stepping_b_second.rst |
+| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches done (stepping B: 12 of 12 runs, mutants 30/30 and 20/20, coverage 100%); ECO A's patch: 808 gates unproven (first tool), 1,605 gates (second tool) and 1,059 gates (third tool) proven equivalent, against 200 (listed miss with three attempts) | runs/eco_a_starvation.rst, runs/eco_stepping_b_first.rst, runs/eco_stepping_b_second.rst, runs/eco_stepping_b_third.rst (b3f6580) |
 
 ## Status
 
@@ -69,28 +72,33 @@ supply bars, its whole sign-off passes and `signoff run --release` passes at
 commit 04d4f01. Its placement utilization is 48.9% against the 47% setting,
 and the floorplan check passes.
 
-The top is not signed off. Its last sign-off (abadb78) missed setup by
-64.7 ps and hold by 15.6 ps, with slew, clock slew and two DRC rules open
-(signoff/pending). Since then the flow fits the layer RC, clusters clock
-leaves within 40 um, connects M5 to M8 with two via rows, puts delay cells at
-the scan inputs and reads the rebuilt bank's views. A build with those
-changes (a03cb8a) showed that the clock stage's wire model did not follow the
-routed tree: the balanced register groups spread over 160 ps once routed,
-and `axi_clk` landed 77 ps after `clk`. The clock wire model is now fitted to
-that route's trunk (04d4f01). A rebuild from the clock tree with it reads
--53.2 ps of setup and -76.9 ps of hold at global route (request inputs into
-the arbiter's issue registers); its detailed route had not finished when
-these figures were written (runs/top_clock_model.rst).
+The top is not signed off. Its last complete sign-off (abadb78) missed setup
+by 64.7 ps and hold by 15.6 ps. The build of commit ea35145 changed how hold
+is repaired. With 5% derates every input path needs about 60 ps of hold at
+FF against its reference register, and the flow's hold repair had put that
+delay on input nets that long paths share. Delay cells now go to register
+data pins and to the pins of each hold miss's shortest path with the most
+setup slack, global route no longer repairs hold on its poor clock estimate,
+and the eco stage repairs the routed top on extracted wires. Its sign-off run
+reads -2.7 ps of setup on 2 endpoints and -7.7 ps of hold on 3, and slew now
+passes; clock slew (211 ps at TT), port-register skew (70.4 ps) and the rtl
+check (5 arbiter registers) fail, and DRC had not finished
+(runs/top_hold_repair.rst). Routability-driven placement is off for the top,
+since it diverged on the new build host.
 
 Stepping B is not signed off and its hand-off views are not built. The
 bench of stepping B passes, and ECO A's reason is recorded (a waiting half
-issued 151 cycles late against a stream of 256-bit loads, bound 1). The
-first patch tool's physical ECO A on a copy of the routed top needed 964
-gates and failed equivalence (runs/eco_stepping_b_first.rst). The second
-tool proves its patch equal to the patched RTL, and ECO A's proven patch has
-1,605 gates against the 200-cell goal, because synthesis folded the changed
-arbiter signals into the gates behind them (runs/eco_stepping_b_second.rst).
-The patch was not placed or routed, and ECO B was not run with it.
+issued 151 cycles late against a stream of 256-bit loads, bound 1). Three
+patch tools have been tried for ECO A. The first matched cones by random
+simulation, and its patch on a copy of the routed top needed 964 gates and
+failed equivalence (runs/eco_stepping_b_first.rst). The second proves its
+patch equal to the patched RTL with a SAT solver, and needed 1,605 gates
+(runs/eco_stepping_b_second.rst). The third writes each change as a function
+of nets that the netlist already has, and its proven patch has 1,059 gates
+on a clock-tree netlist of the top (runs/eco_stepping_b_third.rst). All three
+miss the 200-cell goal, because synthesis folded the changed arbiter signals
+into the gates behind them: for 106 endpoints the new function needs more
+than 24 existing nets, or the search for its inputs did not settle. No patch was placed or routed, and ECO B was not run.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
