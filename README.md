@@ -24,17 +24,15 @@ was rebuilt from synthesis with the flow of commit 31979ed and judged by
 `make signoff-vlu_bank` and `signoff run --release` at commit 04d4f01
 (runs/bank_scan_enable_rc.rst). Rebuilt again on a new build host with the
 files of commit ea35145, it gave views identical to the committed snapshot,
-and `make signoff-vlu_bank` passed with the same figures. The top's latest
-sign-off figures come from `make signoff-vlu` on its build of commit ea35145
-(runs/top_hold_repair.rst), whose DRC and levels checks had not finished when
-this was written; the last complete top run is that of `make signoff` at
-commit abadb78 (runs/top_route_converged.rst). Figures on SRAM paths rest on the
+and `make signoff-vlu_bank` passed with the same figures. The top's
+figures come from `make signoff-vlu` on its build of commit ea35145
+(runs/top_hold_repair.rst). Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | not signed off: on the ea35145 build setup, hold, clock slew, port skew, rtl and crossings fail (the crossings entries for shift were added after it), 21 checks pass, DRC and levels unfinished; SIGNOFF FAIL at abadb78 | runs/top_hold_repair.rst (ea35145); runs/top_route_converged.rst (abadb78) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the ea35145 build: 22 checks pass (DRC rules and levels included); setup, hold, clock slew, port skew and rtl miss; crossings failed in shift and pass with the entries added since | runs/top_hold_repair.rst (ea35145) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
 | Core clock, top | the same | -2.7 ps at SS on 2 endpoints (`res_ready` into a result-queue clock gate enable), listed with four attempts | runs/top_hold_repair.rst (ea35145) |
 | Hold | met at every corner, both levels | bank +9.5 ps at FF; top -7.7 ps at FF and -3.6 ps at TT on 3 request inputs into the arbiter's fault index | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_hold_repair.rst (ea35145) |
@@ -48,7 +46,7 @@ macro's typical-only view and are estimates.
 | Channels | at most 12 um | 10.02 um | runs/top_place.rst (3974dd4) |
 | Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, abadb78 top) |
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_route_converged.rst (abadb78) |
-| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: LVS passes, DRC M6.W.2 (971) and M4.W.3 (897, a `tool:` row; `make sram-markers` stands in) at abadb78, whose causes are changed in the flow but not judged again | as above; `make sram-markers` (88d9d54) |
+| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: DRC (326 of 1,628 windows, as the command samples them) and LVS pass, M6.W.2 and M4.W.3 now clean | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_hold_repair.rst (ea35145) |
 | SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (abadb78) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
 | Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 211 ps at TT on 74 pins; port-register skew 70.4 ps against 58.8 on 3 registers (sign-off, ea35145 build); `make clock-report` not run on it | runs/top_hold_repair.rst (ea35145) |
@@ -82,8 +80,8 @@ setup slack, global route no longer repairs hold on its poor clock estimate,
 and the eco stage repairs the routed top on extracted wires. Its sign-off run
 reads -2.7 ps of setup on 2 endpoints and -7.7 ps of hold on 3, and slew now
 passes; clock slew (211 ps at TT), port-register skew (70.4 ps) and the rtl
-check (5 arbiter registers) fail, and DRC had not finished
-(runs/top_hold_repair.rst). Routability-driven placement is off for the top,
+check (5 arbiter registers) fail. DRC, LVS, IR drop and the levels check
+pass (runs/top_hold_repair.rst). Routability-driven placement is off for the top,
 since it diverged on the new build host.
 
 Stepping B is not signed off and its hand-off views are not built. The
