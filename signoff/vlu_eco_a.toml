@@ -111,6 +111,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched in the layout, and the RTL ties the ninth scan output low"
 
+# The arbiter loads bit 0 of each issue register's half-line set with a constant 1 and has no reset there, so synthesis treats the undefined start as don't-care and replaces both registers by the constant. The registers they feed (the store and fill match flags of the issue registers, and the held half's line set) then rest on the random runs.
+[[retimed]]
+registers = ["u_arbiter.issue0_line_lower[0]", "u_arbiter.issue1_line_need[0]"]
+reason = "constant registers without reset: each loads 1 on every issue-clock edge, and synthesis replaces it by that constant"
+
 # POWER
 # The feed points stand for the core grid's bumps on M9. Each rail has a bump every 54 um (ten M9 strap pitches) in both directions, with the VSS bumps offset by half a pitch from the VDD bumps, and each bump is a 16 um pad that feeds the M9 straps of its net beneath it. At the block's estimated 1.4 W/mm2, a bump pitch near 50 um with the pad spread over its straps keeps the mesh well inside the top's share of the drop, where one point for each bump at the same pitch already reads about 2.7%.
 # Each vlu_bank instance carries the power of the bank's own sign-off run (its SRAMs, cells and clock tree). The bank's timing views state no power, so the IR check adds that figure to every copy, and the mesh is loaded with all eight banks as well as the top's own cells.
