@@ -300,6 +300,100 @@ clock_tree_synthesis \
   -balance_levels
 set_propagated_clock [all_clocks]
 
+# LEAF SPLIT
+# The builder clusters each net's sinks after scaling x and y to the same unit range, and its diameter limit is taken in the shorter span's units. For the tall, narrow register columns here (the store and fill bus registers along the west edge, the steering and result registers beside the banks) the limit therefore binds nothing, and leaves came out up to 220 um tall, with 60 fF and 4.6 kohm of wire: 211 ps of clock slew at TT on the route of commit ea35145, and a port register 70 ps after the register mean. Each leaf whose registers span more than leaf_span is cut along its longer side into runs of at most that length. The run nearest the leaf buffer keeps it, and each other run gets a copy of the buffer on the same input net, at the run's centre, so that no level is added.
+set leaf_span 40.0
+proc split_leaves {span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$span * $dbu}]
+  set split 0
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$input getNet] eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$height >= $width ? 2 : 1}]
+    if {max($width, $height) <= $limit} continue
+    # Runs along the longer side, each at most the limit long.
+    set runs {}
+    set run {}
+    set start {}
+    foreach sink [lsort -integer -index $axis $sinks] {
+      set here [lindex $sink $axis]
+      if {$start ne {} && $here - $start > $limit} {
+        lappend runs $run
+        set run {}
+        set start {}
+      }
+      if {$start eq {}} {
+        set start $here
+      }
+      lappend run $sink
+    }
+    lappend runs $run
+    # The run nearest the buffer keeps it.
+    lassign [$output getAvgXY] found bx by
+    set keep 0
+    set nearest {}
+    set index 0
+    foreach run $runs {
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run])}]
+      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+        set keep $index
+      }
+      incr index
+    }
+    set master [$inst getMaster]
+    set index 0
+    foreach run $runs {
+      if {$index != $keep} {
+        set name "[$inst getName]_split_$index"
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+        $copy_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          $copy_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach sink $run {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        set cx [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 1}]] / double([llength $run])}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink 2}]] / double([llength $run])}]
+        $copy setLocation [expr {round($cx - [$master getWidth] / 2)}] [expr {round($cy - [$master getHeight] / 2)}]
+        $copy setPlacementStatus PLACED
+        incr added
+      }
+      incr index
+    }
+    incr split
+  }
+  utl::info FLW 88 "leaf split: $split leaves over $span um, $added buffers added"
+}
+split_leaves $leaf_span
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK GATE ENABLES
 # A gate's clock arrives about 200 ps ahead of its registers, and the gates of the input registers take their enables straight from the west-edge ports, up to 200 um away after the builder's move. An enable that comes from more than 50 um away gets a buffer halfway, which keeps its slew and the gate's setup time down.
 foreach gate [dict keys $gate_registers] {
@@ -558,7 +652,8 @@ estimate_parasitics -placement
 
 # SCAN INPUT HOLD
 # Every scan input short of 45 ps of hold slack gets a delay cell of its own, chosen on placement estimates in one pass, and the scan inputs of the banks count too. The flow's own pass at global route (30 ps) measures each pin on global-route wires, and there every cell it added re-routed the whole top globally: on the run of commit 763285b it had not finished after 35 minutes. Done here, it leaves that pass only the pins that the routed wires move.
-set scan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+source flow/vlu/delay_cells.tcl
+set scan_hold_cells [dict keys $delay_cell_table]
 set scan_hold_margin 45.0
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SI"]
 set scan_inputs [concat $scan_inputs [get_pins -quiet -filter "direction == input" u_bank*/scan_in*]]
@@ -571,11 +666,7 @@ foreach pin $scan_inputs {
   if {$setup ne "INF" && $setup < 2 * $gap + $scan_hold_margin} continue
   lappend plan [get_full_name $pin] [lindex $scan_hold_cells [expr {min(3, int($gap / 15.0))}]]
 }
-foreach {name cell} $plan {
-  lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-  insert_buffer -load_pins [get_pins $name] -buffer_cell $cell -buffer_name scan_hold \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
+insert_delay_cells $plan scan_hold
 utl::info FLW 79 "[expr {[llength $plan] / 2}] delay cells at scan inputs for a hold margin of $scan_hold_margin ps"
 detailed_placement
 estimate_parasitics -placement
@@ -585,8 +676,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints flow/$level/func.sdc
-set data_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set data_hold_delays {39.0 55.0 70.0 85.0}
+set data_hold_cells [dict keys $delay_cell_table]
+set data_hold_delays [dict values $delay_cell_table]
 set data_hold_margin 20.0
 set data_pins [get_pins -of_objects [all_registers -cells] -filter "name == D"]
 set data_hold_count 0
@@ -608,11 +699,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lappend plan [get_full_name $pin] [lindex $data_hold_cells $choice]
   }
   if {![llength $plan]} break
-  foreach {name cell} $plan {
-    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $cell -buffer_name data_hold \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
+  insert_delay_cells $plan data_hold
   incr data_hold_count [expr {[llength $plan] / 2}]
   estimate_parasitics -placement
 }

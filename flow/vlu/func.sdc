@@ -43,8 +43,20 @@ set readies [get_ports {req0_ready req1_ready st_ready fill_ready}]
 set_output_delay {*}$core -max 410 $readies
 set_output_delay {*}$core -min 0 $readies
 # Stepping A keeps 120 ps of setup slack on the ready paths for the ECOs (design review, DR-10). The implementation flow sets ready_reserve, and its repairs then see the ready budget that much shorter; sign-off and the hand-off read the budget alone.
+# Clock gates take their clock well ahead of their registers, so their enables have the least time of any path from the same launch, and routing took up to 15 ps more from them than the clock stage's estimate: on the route of commit ea35145, res_ready into a result-queue row gate missed by 2.7 ps at SS. The flow sets gate_setup_margin, and its repairs then aim that much short of every gate's clock; sign-off reads the plain uncertainty.
+if {[info exists ::gate_setup_margin]} {
+  set gate_clocks [get_pins -quiet -filter "is_clock" -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *]]
+  if {[llength $gate_clocks]} {
+    set_clock_uncertainty -setup [expr {35 + $::gate_setup_margin}] $gate_clocks
+  }
+}
 if {[info exists ::ready_reserve]} {
   set_output_delay {*}$core -max [expr {410 + $::ready_reserve}] $readies
+  # The same reserve holds for the capture of the waiting half into W (the replay registers and their clock gate), which the review names beside the ready and grant paths. The flow adds it to the setup uncertainty at their clock pins. On the route of commit ea35145, whose repairs saw no reserve there, these paths kept 111 ps at SS.
+  set w_capture [get_pins -quiet -filter "is_clock" -of_objects [get_cells {u_arbiter.replay_* u_arbiter.u_replay_gate.u_cell}]]
+  if {[llength $w_capture]} {
+    set_clock_uncertainty -setup [expr {35 + $::ready_reserve}] $w_capture
+  }
 }
 
 # Results

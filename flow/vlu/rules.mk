@@ -48,7 +48,7 @@ build/vlu/scan.stamp: build/vlu/3_place.odb $(vlu_common) flow/lib/dft.tcl flow/
 build/vlu/3_scan.odb: build/vlu/scan.stamp
 	$(call run,vlu,scan,STAGE=dft $(call openroad,blocks))
 
-build/vlu/cts.stamp: build/vlu/3_scan.odb $(vlu_common) $(bank_views)/vlu_bank_SS.latency flow/lib/cts.tcl flow/vlu/clock.tcl flow/vlu/timing_repair.tcl FORCE
+build/vlu/cts.stamp: build/vlu/3_scan.odb $(vlu_common) $(bank_views)/vlu_bank_SS.latency flow/lib/cts.tcl flow/vlu/clock.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl FORCE
 	$(stamp)
 build/vlu/4_cts.odb: build/vlu/cts.stamp
 	$(call run,vlu,cts,DATABASE=build/vlu/3_scan.odb STAGE=cts $(call openroad,blocks))
@@ -60,14 +60,17 @@ build/vlu/5_1_global_route.odb: build/vlu/grt.stamp
 
 build/vlu/route.stamp: build/vlu/5_1_global_route.odb $(vlu_common) flow/lib/route.tcl FORCE
 	$(stamp)
+# Detailed routing, in the route and eco stages, runs on 14 threads whatever THREADS is, so that a rebuild repeats the route.
+route_threads := 14
+vlu_route_stage = $(call run,vlu,$(1),STAGE=$(1) THREADS=$(route_threads) openroad -no_init -exit -threads $(route_threads) flow/lib/blocks.tcl)
 build/vlu/5_route.odb: build/vlu/route.stamp
-	$(call vlu_stage,route)
+	$(call vlu_route_stage,route)
 
-build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/timing_repair.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)
-	$(call vlu_stage,eco)
+	$(call vlu_route_stage,eco)
 
 build/vlu/finish.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/names.tcl flow/lib/finish.tcl FORCE
 	$(stamp)

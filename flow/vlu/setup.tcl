@@ -54,6 +54,8 @@ set clock_layers M4-M7
 set layer_adjustment 0.2
 # The ready outputs' slack reserve of the design review's DR-10, which the functional SDC adds to the ready budget when this is set. On the four-pass route the ready paths kept +108.8 ps, since no repair looks at a path with positive slack: the arbiter's issue0_wide flop drove 8 loads at 144 ps of slew.
 set ::ready_reserve 120
+# Setup margin of the clock gates' enables in the repairs, which the functional SDC adds to the gates' clock uncertainty when this is set.
+set ::gate_setup_margin 20
 # Margins of the repairs at global route, in ps and percent of the slew limit.
 # The scan inputs' own hold margin covers what detailed routing took from the scan paths of the route of commit abadb78 (+7.3 ps at global route, -15.6 ps at sign-off). Delay there costs functional paths nothing.
 set route_margins {setup 15 hold 10 slew 20 scan_hold 30}

@@ -1,6 +1,6 @@
 # SETUP AND HOLD REPAIR
 # The clock stage and the eco stage source this in place of the flow's own repair. Every input path needs about 60 ps of hold at FF against the reference register, which is about 160 ps at SS. The flow's hold repair put that delay on nets that the long paths share: on the run of commit 5ee2403, four HB4 cells sat on the request inputs' paths into the arbiter's fault index (-212.7 ps setup after the tree). Delay cells on failing setup paths are therefore taken out, setup is repaired, and each hold miss then gets its delay on the pin of its shortest path that has the most setup slack, where it delays the fewest long paths.
-set hold_delays {HB1xp67_ASAP7_75t_L 39.0 HB2xp67_ASAP7_75t_L 55.0 HB3xp67_ASAP7_75t_L 70.0 HB4xp67_ASAP7_75t_L 85.0}
+source flow/vlu/delay_cells.tcl
 set fast_ratio 2.6
 set setup_guard 10.0
 
@@ -66,7 +66,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
       }
     }
     set choice {}
-    foreach {cell delay} $hold_delays {
+    foreach {cell delay} $delay_cell_table {
       if {$delay + $setup_guard > $best_setup} break
       set choice $cell
       if {$delay / $fast_ratio >= $need} break
@@ -80,13 +80,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
   if {![dict size $plan]} break
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  dict for {name cell} $plan {
-    lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
-    insert_buffer -load_pins [get_pins $name] -buffer_cell $cell -buffer_name eco_hold \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
+  insert_delay_cells $plan eco_hold
   incr inserted [dict size $plan]
 }
 set_dont_use $hold_cells
-utl::info FLW 82 "timing repair: $inserted delay cells at the short paths' pins, $unfixed hold endpoints without room"
+# The count without room is the last pass's; the endpoints still under the margin are counted afresh, since the passes can run out with misses left.
+set left [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
+utl::info FLW 82 "timing repair: $inserted delay cells at the short paths' pins; $left hold endpoints under the margin, $unfixed of them without room in the last pass"
