@@ -109,9 +109,12 @@ the chip should check its own drivers and loads against these.
 The ready outputs are combinational from the issue registers through the
 arbitration logic, which is why their budget is the tightest. Note that the
 functional SDC adds an implementation reserve to the ready budget when the Tcl
-variable ``ready_reserve`` exists. The block's own flow sets it during
-implementation. A chip flow that reads the SDC must not set it, and then sees
-the 410 ps budget.
+variable ``ready_reserve`` exists, and the same reserve as extra setup
+uncertainty at the clock pins of the W-capture registers. A second variable,
+``gate_setup_margin``, adds 20 ps of setup uncertainty at every clock gate.
+The block's own flow sets both during implementation. A chip flow that reads
+the SDC must set neither, and then sees the 410 ps budget and the clocks'
+own uncertainty.
 
 Pins are on M4 on the west and east edges and on M5 on the north edge. The
 results stand within 320 um around mid-height of the east edge. The LEF gives
