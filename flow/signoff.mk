@@ -30,29 +30,36 @@ signoff-checks:
 .PHONY: signoff signoff-checks
 
 # HAND-OFF VIEWS
-# The views of stepping A, from the databases that make signoff leaves. The bank's views are those of the routed bank, which the top's sign-off reads.
-handoff := build/views/stepping_a
+# The views of each stepping, from the databases that make signoff leaves: stepping A from the top's own build, stepping B from the database after ECO B. The banks are the same in both, and their views are those of the routed bank, which the top's sign-off reads. The kit has one extraction corner, so each corner's SPEF is the same extraction under the corner's name.
 handoff_corners := SS TT FF
+handoff_source_a := build/vlu
+handoff_source_b := $(or $(eco_dir),build/eco)/b
 
-$(handoff)/vlu.lef: build/vlu/6_final.odb
-	@mkdir -p $(@D)
-	$(call run,vlu,handoff_lef,VIEW=lef SOURCE=build/vlu/6_final.odb OUT=$(@D) STAGE=abstract $(call openroad,blocks))
+define handoff_rules
+build/views/stepping_$(1)/vlu.lef: $(handoff_source_$(1))/6_final.odb
+	@mkdir -p $$(@D)
+	$$(call run,vlu,handoff_$(1)_lef,VIEW=lef SOURCE=$$< OUT=$$(@D) STAGE=abstract $$(call openroad,blocks))
 
-$(handoff)/vlu_%.lib: build/vlu/6_final.odb
-	@mkdir -p $(@D)
-	$(call run,vlu,handoff_$*,VIEW=$* SOURCE=build/vlu/6_final.odb OUT=$(@D) STAGE=abstract $(call openroad,blocks))
+build/views/stepping_$(1)/vlu_%.lib: $(handoff_source_$(1))/6_final.odb
+	@mkdir -p $$(@D)
+	$$(call run,vlu,handoff_$(1)_$$*,VIEW=$$* SOURCE=$$< OUT=$$(@D) STAGE=abstract $$(call openroad,blocks))
 
-views: build/vlu/6_final.gds build/vlu_bank/6_final.gds vlu_bank-views $(handoff)/vlu.lef $(foreach corner,$(handoff_corners),$(handoff)/vlu_$(corner).lib)
-	@mkdir -p $(handoff)/vlu_bank
-	cp build/vlu/6_final.gds $(handoff)/vlu.gds
-	cp build/vlu/6_final.v $(handoff)/vlu.v
-	cp build/vlu/6_final.spef $(handoff)/vlu.spef
-	cp flow/vlu/func.sdc $(handoff)/vlu_func.sdc
-	cp flow/vlu/shift.sdc $(handoff)/vlu_shift.sdc
-	cp build/vlu_bank/6_final.gds build/vlu_bank/6_final.v build/vlu_bank/6_final.spef $(handoff)/vlu_bank/
-	cp $(final_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(final_views)/vlu_bank_$(corner).lib) $(handoff)/vlu_bank/
-	cp flow/vlu_bank/func.sdc $(handoff)/vlu_bank/vlu_bank_func.sdc
-	cp flow/vlu_bank/shift.sdc $(handoff)/vlu_bank/vlu_bank_shift.sdc
-	ls -l $(handoff) $(handoff)/vlu_bank
+views-$(1): $(handoff_source_$(1))/6_final.gds build/vlu_bank/6_final.gds vlu_bank-views build/views/stepping_$(1)/vlu.lef $(foreach corner,$(handoff_corners),build/views/stepping_$(1)/vlu_$(corner).lib)
+	@mkdir -p build/views/stepping_$(1)/vlu_bank
+	cp $(handoff_source_$(1))/6_final.gds build/views/stepping_$(1)/vlu.gds
+	cp $(handoff_source_$(1))/6_final.v build/views/stepping_$(1)/vlu.v
+	for corner in $(handoff_corners); do cp $(handoff_source_$(1))/6_final.spef build/views/stepping_$(1)/vlu_$$$$corner.spef; done
+	cp flow/vlu/func.sdc build/views/stepping_$(1)/vlu_func.sdc
+	cp flow/vlu/shift.sdc build/views/stepping_$(1)/vlu_shift.sdc
+	cp build/vlu_bank/6_final.gds build/vlu_bank/6_final.v build/views/stepping_$(1)/vlu_bank/
+	for corner in $(handoff_corners); do cp build/vlu_bank/6_final.spef build/views/stepping_$(1)/vlu_bank/vlu_bank_$$$$corner.spef; done
+	cp $(final_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(final_views)/vlu_bank_$(corner).lib) build/views/stepping_$(1)/vlu_bank/
+	cp flow/vlu_bank/func.sdc build/views/stepping_$(1)/vlu_bank/vlu_bank_func.sdc
+	cp flow/vlu_bank/shift.sdc build/views/stepping_$(1)/vlu_bank/vlu_bank_shift.sdc
+	ls -l build/views/stepping_$(1) build/views/stepping_$(1)/vlu_bank
+endef
+$(foreach stepping,a b,$(eval $(call handoff_rules,$(stepping))))
 
-.PHONY: views
+views: views-a views-b
+
+.PHONY: views views-a views-b

@@ -20,6 +20,8 @@ if {$view eq "lef"} {
 
 # CONSTRAINTS
 # write_timing_model counts a port's driving cell into every arc, so the views are written from the block's own SDC less its driving cells. The SRAM derate follows the corner's role.
+# The views carry the plain budgets and uncertainties, not the margins that a level's flow adds in its own repairs.
+unset -nocomplain ::ready_reserve ::gate_setup_margin
 set roles {SS slow TT typical FF fast}
 set ::SIGNOFF_ROLE [dict get $roles $view]
 set file [open flow/$level/func.sdc]
