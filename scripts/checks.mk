@@ -1,6 +1,8 @@
 LEVEL ?= vlu_bank
 DATABASE ?= build/$(LEVEL)/3_place.odb
 CHECK_OUT ?= build/checks
+# Own checks of another stepping write under a folder of their own.
+CHECKS_DIR ?= build/checks
 CHECK_THREADS := 4
 check_openroad = openroad -no_init -exit -threads $(CHECK_THREADS)
 
@@ -31,10 +33,10 @@ check-floorplan-bad:
 
 # FOUR-STATE SIMULATION
 four-state:
-	scripts/four_state.sh build/checks/four_state
+	scripts/four_state.sh $(CHECKS_DIR)/four_state
 
 # The same run on a copy of the RTL whose fill input register has no reset must find fill_ready unknown.
-bad_four_state := build/checks/four_state_bad
+bad_four_state := $(CHECKS_DIR)/four_state_bad
 four-state-bad:
 	@rm -rf $(bad_four_state)
 	@mkdir -p $(bad_four_state)/source
@@ -52,14 +54,14 @@ BANK_SCAN_DATABASE ?= build/vlu_bank/6_final.odb
 TOP_SCAN_DATABASE ?= build/vlu/6_final.odb
 
 scan-shift-bank:
-	scripts/scan_shift.sh build/checks/scan_shift_bank $(BANK_SCAN_DATABASE) build/vlu_bank/reports/scan_chains.txt
+	scripts/scan_shift.sh $(CHECKS_DIR)/scan_shift_bank $(BANK_SCAN_DATABASE) build/vlu_bank/reports/scan_chains.txt
 
 scan-shift-top:
-	scripts/scan_shift.sh build/checks/scan_shift_top $(TOP_SCAN_DATABASE) build/vlu/reports/scan_chains.txt $(BANK_SCAN_DATABASE) build/vlu_bank/reports/scan_chains.txt
+	scripts/scan_shift.sh $(CHECKS_DIR)/scan_shift_top $(TOP_SCAN_DATABASE) build/vlu/reports/scan_chains.txt $(BANK_SCAN_DATABASE) build/vlu_bank/reports/scan_chains.txt
 
 # Two flops of different chains trade scan inputs. The script then passes only if exactly those two chains fail.
 scan-shift-bad:
-	scripts/scan_shift.sh --bad build/checks/scan_shift_bad $(BANK_SCAN_DATABASE) build/vlu_bank/reports/scan_chains.txt
+	scripts/scan_shift.sh --bad $(CHECKS_DIR)/scan_shift_bad $(BANK_SCAN_DATABASE) build/vlu_bank/reports/scan_chains.txt
 
 .PHONY: scan-shift-bank scan-shift-top scan-shift-bad
 
@@ -76,10 +78,10 @@ flat_sta = sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit
 # FLAT TIMING
 # Both levels' netlists linked into one design, each bank copy with the bank's parasitics, in every mode at SS and FF.
 flat-timing:
-	THREADS=$(MEASURE_THREADS) scripts/flat_timing.sh build/checks/flat_timing $(TOP_SIGNOFF) $(BANK_SIGNOFF)
+	THREADS=$(MEASURE_THREADS) scripts/flat_timing.sh $(CHECKS_DIR)/flat_timing $(TOP_SIGNOFF) $(BANK_SIGNOFF)
 
 # The top's FF parasitics with the wire into u_bank5's clock pin made a hundred thousand times more resistive, as an almost open via. That bank then captures late, so the worst hold at FF must move inside it.
-bad_flat := build/checks/flat_timing_bad
+bad_flat := $(CHECKS_DIR)/flat_timing_bad
 flat-timing-bad:
 	@rm -rf $(bad_flat)
 	@mkdir -p $(bad_flat)/vlu/layout $(bad_flat)/vlu/parasitics
@@ -95,7 +97,7 @@ vt-share:
 	tclsh scripts/vt_share.tcl vlu_bank $(BANK_SIGNOFF)/layout/final.v vlu $(TOP_SIGNOFF)/layout/final.v
 
 # A copy of the bank netlist with every third LVT cell made SLVT must fail the bank and pass the top.
-bad_vt := build/checks/vt_share_bad
+bad_vt := $(CHECKS_DIR)/vt_share_bad
 vt-share-bad:
 	@rm -rf $(bad_vt)
 	@mkdir -p $(bad_vt)
@@ -109,10 +111,10 @@ vt-share-bad:
 # CLOCK REPORT
 # Insertion delay and skew of each level's registers, for the README. It fails only when it can't run.
 clock-report:
-	THREADS=$(MEASURE_THREADS) scripts/clock_report.sh build/checks/clock_report $(BANK_SIGNOFF) $(TOP_SIGNOFF) $(BANK_VIEWS)
+	THREADS=$(MEASURE_THREADS) scripts/clock_report.sh $(CHECKS_DIR)/clock_report $(BANK_SIGNOFF) $(TOP_SIGNOFF) $(BANK_VIEWS)
 
 # The bank's SS parasitics without the net from its clock port must fail on exactly that clock net.
-bad_clock := build/checks/clock_report_bad
+bad_clock := $(CHECKS_DIR)/clock_report_bad
 clock-report-bad:
 	@rm -rf $(bad_clock)
 	@mkdir -p $(bad_clock)/vlu_bank/layout $(bad_clock)/vlu_bank/parasitics
@@ -126,14 +128,14 @@ clock-report-bad:
 
 # READY, GRANT AND W-CAPTURE RESERVE
 ready-reserve:
-	@mkdir -p build/checks/ready_reserve
-	@TOP_OUT=$(TOP_SIGNOFF) BANK_OUT=$(BANK_SIGNOFF) OUT=build/checks/ready_reserve $(flat_sta) scripts/ready_reserve.tcl > build/checks/ready_reserve/result.log 2>&1; \
+	@mkdir -p $(CHECKS_DIR)/ready_reserve
+	@TOP_OUT=$(TOP_SIGNOFF) BANK_OUT=$(BANK_SIGNOFF) OUT=$(CHECKS_DIR)/ready_reserve $(flat_sta) scripts/ready_reserve.tcl > $(CHECKS_DIR)/ready_reserve/result.log 2>&1; \
 	status=$$?; \
-	grep -E '^(PASS|FAIL|ready_reserve)' build/checks/ready_reserve/result.log; \
-	test $$status -eq 0 && grep -q '^ready_reserve: 0 failed' build/checks/ready_reserve/result.log
+	grep -E '^(PASS|FAIL|ready_reserve)' $(CHECKS_DIR)/ready_reserve/result.log; \
+	test $$status -eq 0 && grep -q '^ready_reserve: 0 failed' $(CHECKS_DIR)/ready_reserve/result.log
 
 # The top's SS parasitics with req0_ready's wire made a thousand times more resistive must fail the ready group at req0_ready. The grant and W-capture groups must read as they do on the unchanged parasitics.
-bad_reserve := build/checks/ready_reserve_bad
+bad_reserve := $(CHECKS_DIR)/ready_reserve_bad
 ready-reserve-bad:
 	@rm -rf $(bad_reserve)
 	@mkdir -p $(bad_reserve)/vlu/layout $(bad_reserve)/vlu/parasitics
@@ -149,10 +151,10 @@ ready-reserve-bad:
 
 # LATENCY AND THROUGHPUT ON THE NETLIST
 netlist-bench:
-	THREADS=$(MEASURE_THREADS) scripts/netlist_bench.sh build/checks/netlist_bench $(TOP_SIGNOFF)/layout/final.v $(BANK_SIGNOFF)/layout/final.v
+	THREADS=$(MEASURE_THREADS) scripts/netlist_bench.sh $(CHECKS_DIR)/netlist_bench $(TOP_SIGNOFF)/layout/final.v $(BANK_SIGNOFF)/layout/final.v
 
 # The top netlist inside a wrapper that registers every result output twice more must fail on latency alone.
-bad_bench := build/checks/netlist_bench_bad
+bad_bench := $(CHECKS_DIR)/netlist_bench_bad
 netlist-bench-bad:
 	@rm -rf $(bad_bench)
 	@mkdir -p $(bad_bench)
@@ -168,11 +170,11 @@ netlist-bench-bad:
 # The top's sign-off judges M4.W.3 on the kit SRAM's 96 nm M4 supply rails inside each hardened bank, which the bank's own run counts among the rules that stock blocks break. This check stands in for that item: every marker of the rule in the top's sampled windows must lie within an SRAM outline of a bank instance. It reads the layouts that the two sign-off runs judged.
 sram_lef := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 sram-markers:
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/sram_markers.py M4.W.3 $(TOP_SIGNOFF)/drc/violations.txt $(TOP_SIGNOFF)/layout/final.def $(BANK_SIGNOFF)/layout/final.def $(sram_lef)
 
 # A copy of the marker list with one M4.W.3 marker moved 60 um east, into the east strip, must fail.
-bad_markers := build/checks/sram_markers_bad
+bad_markers := $(CHECKS_DIR)/sram_markers_bad
 sram-markers-bad:
 	@rm -rf $(bad_markers)
 	@mkdir -p $(bad_markers)

@@ -66,7 +66,7 @@ vlu_route_stage = $(call run,vlu,$(1),STAGE=$(1) THREADS=$(route_threads) openro
 build/vlu/5_route.odb: build/vlu/route.stamp
 	$(call vlu_route_stage,route)
 
-build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/eco_timing.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)

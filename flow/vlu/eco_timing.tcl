@@ -1,0 +1,35 @@
+# ECO TIMING
+source flow/vlu/timing_repair.tcl
+
+# HOLD AT DATA PINS
+# The path-aware pass delays one short path into an endpoint each round. An endpoint fed by many inputs, such as the arbiter's fault index, a priority encoder of the request's mask bits, keeps misses after every round: on the ea35145 build, req1_fault_mask[21] into u_arbiter.issue1_fault_index[1] missed by 7.7 ps at FF with 89.6 ps of setup slack at the data pin. A delay cell at the data pin covers every short path into it, where that pin's setup slack allows the cell.
+unset_dont_use $hold_cells
+set data_pin_cells 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend misses [get_full_name [$path_end pin]] [expr {$hold_margin - [$path_end slack] * 1e12}]
+  }
+  set plan {}
+  foreach {name need} $misses {
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup eq "INF"} {
+      set setup 1e9
+    }
+    set choice {}
+    foreach {cell delay} $delay_cell_table {
+      if {$delay + $setup_guard > $setup} break
+      set choice $cell
+      if {$delay / $fast_ratio >= $need} break
+    }
+    if {$choice ne {}} {
+      lappend plan $name $choice
+    }
+  }
+  if {![llength $plan]} break
+  insert_delay_cells $plan eco_data_hold
+  incr data_pin_cells [expr {[llength $plan] / 2}]
+}
+set_dont_use $hold_cells
+set left [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
+utl::info FLW 89 "eco timing: $data_pin_cells delay cells at endpoint pins; $left hold endpoints under the margin"
