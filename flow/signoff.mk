@@ -1,6 +1,7 @@
 # SIGN-OFF
-# Every level from RTL to GDS, the bank first, then the sign-off command on each level (its figures recorded in runs/signoff.csv) and the own checks that it does not make. It takes hours and runs outside CI.
+# Every level from RTL to GDS, the bank first, then the sign-off command on each level (its figures recorded in runs/signoff.csv) and the own checks that it does not make. Stepping B follows: ECO A and ECO B on the routed top, their sign-off and the own checks that judge a layout. It takes hours and runs outside CI.
 signoff_levels := vlu_bank vlu
+eco_levels := vlu_eco_a vlu_b
 
 signoff: vlu_bank-gds
 	$(MAKE) vlu_bank-views
@@ -10,6 +11,11 @@ signoff: vlu_bank-gds
 	  $(MAKE) signoff-$$level || status=1; \
 	done; \
 	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) eco-b-gds || status=1; \
+	for level in $(eco_levels); do \
+	  $(MAKE) signoff-$$level || status=1; \
+	done; \
+	$(MAKE) signoff-checks-b || status=1; \
 	exit $$status
 
 # One level's sign-off on the databases in build/, without rebuilding them, so that the bank's can run while the top is still being built.
@@ -17,6 +23,15 @@ signoff-%:
 	status=0; \
 	signoff run -j $(THREADS) signoff/$*.toml --record --out build/signoff/$* || status=1; \
 	$(MAKE) check-floorplan LEVEL=$* DATABASE=build/$*/6_final.odb || status=1; \
+	exit $$status
+
+# The ECO databases are the top's, under the ECO's own folder.
+eco_database_vlu_eco_a := build/eco/a/6_final.odb
+eco_database_vlu_b := build/eco/b/6_final.odb
+$(addprefix signoff-,$(eco_levels)): signoff-%:
+	status=0; \
+	signoff run -j $(THREADS) signoff/$*.toml --record --out build/signoff/$* || status=1; \
+	$(MAKE) check-floorplan LEVEL=vlu DATABASE=$(eco_database_$*) CHECK_OUT=build/checks/$* || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -27,7 +42,15 @@ signoff-checks:
 	done; \
 	exit $$status
 
-.PHONY: signoff signoff-checks
+# Stepping B's layout under the own checks; its bench on the final netlist is sign-off's gatesim.
+signoff-checks-b:
+	status=0; \
+	for check in flat-timing vt-share clock-report ready-reserve; do \
+	  $(MAKE) $$check CHECKS_DIR=build/checks/stepping_b TOP_SIGNOFF=build/signoff/vlu_b || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff signoff-checks signoff-checks-b
 
 # HAND-OFF VIEWS
 # The views of each stepping, from the databases that make signoff leaves: stepping A from the top's own build, stepping B from the database after ECO B. The banks are the same in both, and their views are those of the routed bank, which the top's sign-off reads. The kit has one extraction corner, so each corner's SPEF is the same extraction under the corner's name.
