@@ -13,7 +13,7 @@ NAMED = [
     ("clock tree", r"^(clkbuf_|clkload|clock_|input_register_branch_)"),
     ("scan-input delay cells", r"^scan_hold"),
     ("data-pin delay cells", r"^data_hold"),
-    ("path hold delay cells", r"^eco_hold"),
+    ("path hold delay cells", r"^eco_(data_)?hold"),
     ("scan-enable tree", r"^scan_enable"),
     ("port buffers", r"^(input|output)[0-9]+$"),
     ("hold buffers", r"^hold[0-9]+$"),

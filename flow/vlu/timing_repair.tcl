@@ -4,15 +4,14 @@ source flow/vlu/delay_cells.tcl
 set fast_ratio 2.6
 set setup_guard 10.0
 
-# Instance pins of a path, from its start to its end.
+# Instance pins of a path's data part, from its start to its end. The timer's path runs on back through the launch clock's tree, and a delay cell there moves the launching registers' clock: on the build of commit fa1ebbb, 44 cells stood on clock nets and delayed the captures of other paths into hold misses. The walk back from the end therefore stops at the launching clock pin or the input port.
 proc path_pins {path_end} {
   set pins {}
-  foreach pin [lreverse [[$path_end path] pins]] {
-    if {[string first / [get_full_name $pin]] >= 0} {
-      lappend pins $pin
-    }
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin is_clock] || [string first / [get_full_name $pin]] < 0} break
+    lappend pins $pin
   }
-  return $pins
+  return [lreverse $pins]
 }
 
 # DELAY CELLS ON FAILING SETUP PATHS
