@@ -68,11 +68,16 @@ $(eco_dir)/$(1)/patch.tcl: $(eco_dir)/$(1)/patch.stamp | $(eco_python)
 	  --old-keep $(eco_dir)/$(1)/1_synth_keep_start.v --new-keep $(eco_dir)/$(1)/1_synth_keep.v \
 	  --instances $(eco_instances_$(1)) --prefix eco_$(1) --out $$@ --liberty $$(eco_kit_libs))
 
-# Physical ECO on the start database.
-$(eco_dir)/$(1)/eco.stamp: $(eco_dir)/$(1)/patch.tcl $(eco_from_$(1))/6_final.odb $(vlu_common) flow/lib/eco_patch.tcl flow/lib/eco_route.tcl flow/lib/names.tcl FORCE
+# Physical ECO on the start database. Its route runs in sessions of its own, which write 5_eco.odb, so fill, supplies and the views follow in a new session.
+$(eco_dir)/$(1)/eco.stamp: $(eco_dir)/$(1)/patch.tcl $(eco_from_$(1))/6_final.odb $(vlu_common) flow/lib/eco_patch.tcl flow/lib/eco_route.tcl FORCE
 	$$(stamp)
-$(eco_dir)/$(1)/6_final.odb: $(eco_dir)/$(1)/eco.stamp
+$(eco_dir)/$(1)/5_eco.odb: $(eco_dir)/$(1)/eco.stamp
 	$$(call run,vlu,eco_patch,SOURCE=$(eco_from_$(1))/6_final.odb PATCH=$(eco_dir)/$(1)/patch.tcl STAGE=eco_patch $$(call openroad,blocks))
+
+$(eco_dir)/$(1)/finish.stamp: $(eco_dir)/$(1)/5_eco.odb $(vlu_common) flow/lib/eco_finish.tcl flow/lib/names.tcl FORCE
+	$$(stamp)
+$(eco_dir)/$(1)/6_final.odb: $(eco_dir)/$(1)/finish.stamp
+	$$(call run,vlu,eco_finish,STAGE=eco_finish $$(call openroad,blocks))
 
 # GDS as at the top, with the bank streamed from its own layout.
 $(eco_dir)/$(1)/6_final.gds: $(eco_dir)/$(1)/6_final.odb $(wildcard $(eco_bank)/6_final.gds)
@@ -88,6 +93,7 @@ $(eco_dir)/$(1)/6_final.gds: $(eco_dir)/$(1)/6_final.odb $(wildcard $(eco_bank)/
 eco-$(1): $(eco_dir)/$(1)/sources.sha256
 eco-$(1)-synth: $(eco_dir)/$(1)/1_synth.v
 eco-$(1)-patch: $(eco_dir)/$(1)/patch.tcl
+eco-$(1)-route: $(eco_dir)/$(1)/5_eco.odb
 eco-$(1)-finish: $(eco_dir)/$(1)/6_final.odb
 eco-$(1)-gds: $(eco_dir)/$(1)/6_final.gds
 endef
@@ -97,4 +103,4 @@ $(foreach eco,a b,$(eval $(call eco_rules,$(eco))))
 eco-clean:
 	rm -rf $(eco_dir)
 
-.PHONY: eco-clean $(foreach eco,a b,eco-$(eco) $(addprefix eco-$(eco),-synth -patch -finish -gds))
+.PHONY: eco-clean $(foreach eco,a b,eco-$(eco) $(addprefix eco-$(eco),-synth -patch -route -finish -gds))

@@ -1,6 +1,15 @@
-set corners {SS TT FF}
+set corners {SS}
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
+
+# Wall-clock time of each step, in the log.
+set step_start [clock seconds]
+proc step_done {step} {
+  global step_start
+  set now [clock seconds]
+  utl::info FLW 89 "eco: $step took [expr {$now - $step_start}] s"
+  set step_start $now
+}
 
 read_db $::env(SOURCE)
 set_layer_parasitics
@@ -34,6 +43,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+step_done "global route of the start"
 
 # PATCH NETS
 # A patch net that names a routed net is that net. The others are created, and each may stand for a routed net that it drives or joins.
@@ -364,6 +374,8 @@ utl::info FLW 82 "eco: [llength $patch_gates] gates ($spare_count on spares), $f
 utl::info FLW 83 "eco: $new_cells cells added, $moved moved, $removed removed, [expr {$new_cells + $moved}] added or moved"
 
 # WIRES TO REDO
+# As in the eco stage, the incremental global route ends before any wire is destroyed here, since it frees tracks in its own usage only for the wires that it destroys itself.
+global_route -end_incremental
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -386,67 +398,20 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 84 "eco: $touched nets to route"
-global_route -end_incremental
+step_done "patch and legalization"
 write_db $out/5_eco_placed.odb
 
 # ROUTE
+# Each attempt runs in a session of its own, which writes 5_eco.odb. A DRT-1231 stop drops the wires of the net at that pin, and markers left on nets that kept their wires drop those too.
 source flow/lib/eco_route.tcl
-eco_route $out/logs/eco_patch.log
-eco_clean $out/logs/eco_patch.log
+eco_route_apart $out/5_eco.odb
+step_done "detailed route"
 
-# FILL AND SUPPLIES
-# Supplies are joined with the dont_touch spares released, as in the finish stage.
-filler_placement $fill_cells
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
+# eco_route_apart also returns when every marker left lies on nets that had no wires here, so the last report is counted as well.
+set file [open $out/reports/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $file]]
+close $file
+utl::info FLW 90 "eco: $markers detailed-route markers after the last route"
+if {$markers > 0} {
+  utl::error FLW 91 "eco: the route ends with $markers markers, see $out/reports/eco_drc.rpt"
 }
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-check_placement -verbose
-
-source flow/lib/names.tcl
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog $out/6_final.v
-
-# REPORTS ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/6_final.spef
-}
-report_stage eco_patch
-
-# READY, GRANT AND W CAPTURE
-# The groups of the design review's ready reserve, at SS, so that each ECO shows what it took from them.
-proc group_pins {patterns} {
-  set pins {}
-  foreach cell [get_cells -quiet $patterns] {
-    set pin [expr {[string match ICG* [get_property $cell ref_name]] ? "ENA" : "D"}]
-    lappend pins {*}[get_pins -quiet [get_full_name $cell]/$pin]
-  }
-  return $pins
-}
-set groups [list \
-  ready [get_ports {req0_ready req1_ready st_ready fill_ready}] \
-  grant [group_pins {bank_load_valid* bank_load_row* bank_load_rotate* bank_fill_valid* bank_commit_valid* bank_store_valid* pipe_*
-                     u_write_in.u_store_bus_gate* u_write_in.u_fill_bus_gate*}] \
-  w_capture [group_pins {u_arbiter.replay_* u_arbiter.u_replay_gate*}]]
-utl::teeFileBegin $out/reports/eco_patch_groups.rpt
-foreach {group pins} $groups {
-  set worst ""
-  foreach path [find_timing_paths -corner SS -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
-    if {$worst eq "" || [$path slack] < [$worst slack]} {
-      set worst $path
-    }
-  }
-  puts "$group: [format %.1f [expr {[$worst slack] * 1e12}]] ps from [get_full_name [get_property $worst startpoint]] to [get_full_name [$worst pin]]"
-}
-utl::teeFileEnd

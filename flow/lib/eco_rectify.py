@@ -987,9 +987,32 @@ def main():
                         paired[name] = match
             if not grown:
                 break
+    # NEW REGISTERS
+    # A register that no routed register can hold takes a free spare flop on its clock, beside its own instance where the instance has spares. The spare's data input, tied low, becomes an endpoint that the patch reconnects, and its output is the register's state in the proof.
     lonely = sorted(registers_of(new) - set(identity[id(new)]))
-    if lonely:
-        raise SystemExit(f"eco_rectify: {len(lonely)} new registers have no routed partner: {', '.join(lonely[:8])}")
+    taken = set(identity[id(new)].values())
+    spares = collections.defaultdict(list)
+    for name in sorted(registers_of(old) - taken, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]):
+        match = re.fullmatch(r"spare_(arbiter|regs)_\d+_flop(_core|_axi)?", name)
+        if match:
+            spares["axi_clk" if match.group(2) == "_axi" else "clk", match.group(1)].append(name)
+    spare_of = {}
+    for name in lonely:
+        clock = new.resolve(new.insts[name][1].get("CLK", ""))
+        if new.driver.get(clock, ("?",))[0] != "":
+            raise SystemExit(f"eco_rectify: new register {name} is not clocked from a port, so no spare flop can hold it")
+        port = new.driver[clock][1]
+        group = "arbiter" if name.startswith("u_arbiter.") and port == "clk" else "regs"
+        free = spares[port, group] or spares[port, "regs" if group == "arbiter" else "arbiter"]
+        if not free:
+            raise SystemExit(f"eco_rectify: no spare flop on {port} is left for {name}")
+        spare_of[name] = free.pop(0)
+    for netlist in (new, new_keep):
+        for name, spare in spare_of.items():
+            if name in netlist.insts:
+                identity[id(netlist)][name] = spare
+    if spare_of:
+        log(f"{len(spare_of)} new registers in spare flops: {', '.join(f'{name} in {spare}' for name, spare in spare_of.items())}")
     words.clear()
     generator.seed(arguments.seed)
     old_sim, new_sim = (Simulation(netlist, source_value) for netlist in (old, new))
