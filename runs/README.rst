@@ -355,6 +355,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 1,059 gates added
      - n/a
      - `eco_stepping_b_third.rst`_
+   * - ECO A placed and routed on the routed top of the ea35145 build
+     - 0e0a3ea
+     - ``vlu`` (ECO A)
+     - GDS, sign-off of frozen, equiv and goals
+     - -1,504.1
+     - -71,929.1
+     - -15.4 (worst corner)
+     - n/a
+     - 0 router markers, DRC not run
+     - 49,825 (945 added, 801 removed)
+     - 93,982
+     - `eco_physical_first.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -377,3 +389,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _eco_stepping_b_second.rst: eco_stepping_b_second.rst
 .. _eco_stepping_b_third.rst: eco_stepping_b_third.rst
 .. _top_hold_repair.rst: top_hold_repair.rst
+.. _eco_physical_first.rst: eco_physical_first.rst
