@@ -368,6 +368,43 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 93,982
      - `eco_physical_first.rst`_
 
+   * - top clock stage with leaf split and gate margins (flow margins included)
+     - fa1ebbb
+     - ``vlu``
+     - clock tree
+     - -34.1 (gate enables with the 20 ps flow margin)
+     - -258.1
+     - -11.5
+     - n/a
+     - n/a
+     - not counted
+     - 93,633
+     - `top_leaf_split.rst`_
+   * - top global route, fa1ebbb build (flow margins included)
+     - fa1ebbb
+     - ``vlu``
+     - global route
+     - -62.9 (gate enables with the 20 ps flow margin)
+     - -1,146.7
+     - -62.4 (no functional hold repair here)
+     - 0
+     - n/a
+     - not counted
+     - 93,885
+     - `top_leaf_split.rst`_
+   * - top with leaf split, gate margins and data-pin hold at the eco stage
+     - fa1ebbb
+     - ``vlu``
+     - GDS, whole sign-off run
+     - -5.2 (sign-off)
+     - -5.2 (sign-off)
+     - -1.9 (sign-off, FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 48,480
+     - 93,913
+     - `top_leaf_split.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
 .. _top_cts_first.rst: top_cts_first.rst
@@ -390,3 +427,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _eco_stepping_b_third.rst: eco_stepping_b_third.rst
 .. _top_hold_repair.rst: top_hold_repair.rst
 .. _eco_physical_first.rst: eco_physical_first.rst
+.. _top_leaf_split.rst: top_leaf_split.rst

@@ -10,7 +10,7 @@ both load pipes, stores and fills under the ordering rules, steers the bank
 outputs onto two 256-bit result ports, joins split pairs and holds the
 AXI4-Lite register block.
 
-<img src="runs/vlu_route_hold_repair.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
+<img src="runs/vlu_route_leaf_split.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
 
 The routed top (`vlu`, 210.9 x 733.9 um): the eight bank partitions
 (`vlu_bank`, 138.7 x 78.3 um each) in one column, the top's logic in the
@@ -22,41 +22,41 @@ Stepping A: the bank is signed off, the top is not. Every figure names the
 run record and the commit of the committed files that produced it. The bank
 was rebuilt from synthesis with the flow of commit 31979ed and judged by
 `make signoff-vlu_bank` and `signoff run --release` at commit 04d4f01
-(runs/bank_scan_enable_rc.rst). Rebuilt again on a new build host with the
-files of commit ea35145, it gave views identical to the committed snapshot,
-and `make signoff-vlu_bank` passed with the same figures. The top's
-figures come from `make signoff-vlu` on its build of commit ea35145
-(runs/top_hold_repair.rst). Figures on SRAM paths rest on the
+(runs/bank_scan_enable_rc.rst). Rebuilt on the present build host with the
+files of commit ea35145, and from its clock stage with those of fa1ebbb, it
+came out identical, and `make signoff-vlu_bank` passed with the same figures.
+The top's figures come from `make signoff-vlu` on its build with the files of
+commit fa1ebbb (runs/top_leaf_split.rst). Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the ea35145 build: 22 checks pass (DRC rules and levels included); setup, hold, clock slew, port skew and rtl miss; crossings failed in shift and pass with the entries added since | runs/top_hold_repair.rst (ea35145) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the fa1ebbb build: 27 checks pass, DRC, LVS, IR drop, rtl and levels among them; slack is open (setup and hold below), and clocks failed only on the pending rows of clock slew and port skew, which now pass and are removed | runs/top_leaf_split.rst (fa1ebbb) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Core clock, top | the same | -2.7 ps at SS on 2 endpoints (`res_ready` into a result-queue clock gate enable), listed with four attempts | runs/top_hold_repair.rst (ea35145) |
-| Hold | met at every corner, both levels | bank +9.5 ps at FF; top -7.7 ps at FF and -3.6 ps at TT on 3 request inputs into the arbiter's fault index | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_hold_repair.rst (ea35145) |
-| Flat timing | own script, both levels' netlists and parasitics | setup -68.5 ps at SS, hold -15.6 ps at SS and -13.9 ps at FF inside `u_bank7` (not run on the rebuilt bank) | `make flat-timing` (abadb78) |
-| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and on the final netlists of both levels | signoff bench (04d4f01); `make netlist-bench` (abadb78) |
+| Core clock, top | the same | -5.2 ps at SS on 1 endpoint (`res_ready` into a result-queue clock gate enable), listed with five attempts; best -2.7 ps (ea35145) | runs/top_leaf_split.rst (fa1ebbb) |
+| Hold | met at every corner, both levels | bank +9.5 ps at FF; top -1.9 ps at FF on 5 endpoints, TT and SS met | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_leaf_split.rst (fa1ebbb) |
+| Flat timing | own script, both levels' netlists and parasitics | setup -5.2 ps at SS (the gate enable) and -1.5 ps at a bank input register that the bank's view reads as met; hold -9.0 ps at FF on 12 endpoints in the top, where the levels read -1.9 ps on 5; inside the banks hold +9.5 ps at FF | `make flat-timing` (fa1ebbb) |
+| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and on the final netlists of both levels | signoff bench and gatesim, `make netlist-bench` (fa1ebbb) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
-| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2 (pass); top 154,789 um2 at abadb78 (the recorded figure) | signoff goals (04d4f01; abadb78) |
-| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | runs/top_place.rst (3974dd4) |
-| Channels | at most 12 um | 10.02 um | runs/top_place.rst (3974dd4) |
-| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, abadb78 top) |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_route_converged.rst (abadb78) |
-| DRC, LVS | no error beyond a stock block's | bank: DRC and LVS pass; top: DRC (326 of 1,628 windows, as the command samples them) and LVS pass, M6.W.2 and M4.W.3 now clean | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_hold_repair.rst (ea35145) |
-| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (abadb78) |
+| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; fa1ebbb) |
+| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (fa1ebbb) |
+| Channels | at most 12 um | 10.02 um | `make check-floorplan` (fa1ebbb) |
+| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, fa1ebbb top) |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_leaf_split.rst (fa1ebbb) |
+| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_leaf_split.rst (fa1ebbb) |
+| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (fa1ebbb) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
-| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 211 ps at TT on 74 pins; port-register skew 70.4 ps against 58.8 on 3 registers (sign-off, ea35145 build); `make clock-report` not run on it | runs/top_hold_repair.rst (ea35145) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.39% at 224.2 mW | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_route_converged.rst (abadb78) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +179.2 ps, grant +221.7 ps, W capture +142.2 ps at SS | `make ready-reserve` (abadb78) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank`, `make scan-shift-top` (abadb78) |
-| Four-state | no unknown control output after reset | pass | `make four-state` (abadb78) |
-| Function | bench, coverage, mutants | 12 of 12 runs; 100% of lines and branches at both levels; mutants 30/30 and 20/20 (top); bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, abadb78 top) |
-| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, abadb78 top) |
-| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches done (stepping B: 12 of 12 runs, mutants 30/30 and 20/20, coverage 100%); ECO A's patch: 808 gates unproven (first tool), 1,605 gates (second tool) and 1,059 gates (third tool) proven equivalent, against 200 (listed miss with three attempts) | runs/eco_a_starvation.rst, runs/eco_stepping_b_first.rst, runs/eco_stepping_b_second.rst, runs/eco_stepping_b_third.rst (b3f6580) |
+| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 57.4 ps at TT; port-register skew 41.9 ps at SS (limit 58.8); register skew 112.2 ps at SS and 90.5 ps at FF, mean insertion 683.1 ps at SS, bank clock pins 399.0 ps | sign-off and `make clock-report` (fa1ebbb) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.0 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (fa1ebbb) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +188.7 ps, grant +199.2 ps, W capture +219.6 ps at SS (pass) | `make ready-reserve` (fa1ebbb) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` (abadb78), `make scan-shift-top` (fa1ebbb) |
+| Four-state | no unknown control output after reset | pass | `make four-state` (ea35145) |
+| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, fa1ebbb top) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, fa1ebbb top) |
+| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates; placed and routed on a copy of the ea35145 top it added 945 cells and removed 801, routed to 0 markers and passes equivalence, but misses the 200-cell goal, fails frozen placement on the removed gates and misses setup by 1.5 ns. ECO B's patch is proven at 1,788 gates and not yet routed | runs/eco_physical_first.rst (2703fc1), runs/eco_stepping_b_third.rst (b3f6580) |
 
 ## Status
 
@@ -70,33 +70,32 @@ supply bars, its whole sign-off passes and `signoff run --release` passes at
 commit 04d4f01. Its placement utilization is 48.9% against the 47% setting,
 and the floorplan check passes.
 
-The top is not signed off. Its last complete sign-off (abadb78) missed setup
-by 64.7 ps and hold by 15.6 ps. The build of commit ea35145 changed how hold
-is repaired. With 5% derates every input path needs about 60 ps of hold at
-FF against its reference register, and the flow's hold repair had put that
-delay on input nets that long paths share. Delay cells now go to register
-data pins and to the pins of each hold miss's shortest path with the most
-setup slack, global route no longer repairs hold on its poor clock estimate,
-and the eco stage repairs the routed top on extracted wires. Its sign-off run
-reads -2.7 ps of setup on 2 endpoints and -7.7 ps of hold on 3, and slew now
-passes; clock slew (211 ps at TT), port-register skew (70.4 ps) and the rtl
-check (5 arbiter registers) fail. DRC, LVS, IR drop and the levels check
-pass (runs/top_hold_repair.rst). Routability-driven placement is off for the top,
-since it diverged on the new build host.
+The top is not signed off, and every check but slack passes. The build of
+commit fa1ebbb splits the clock tree's tall leaves at the clock stage, which
+took clock slew from 211 ps to 57.4 ps and port-register skew from 70.4 ps to
+41.9 ps. The rtl check passes with the arbiter's two constant registers
+listed as removed by synthesis. Two small misses remain, both listed in
+signoff/pending with their causes. Setup misses by 5.2 ps at one clock gate
+enable, where the gate takes its clock about 260 ps ahead of the port
+budgets' reference register. Hold misses by 1.9 ps at FF on 5 endpoints,
+all through delay cells that the path-aware hold repair had put on clock
+nets. Commit 7da5787 stops that repair at the launching clock pin; no build
+has used it yet, and the next top build redoes its clock stage
+(runs/top_leaf_split.rst).
 
-Stepping B is not signed off and its hand-off views are not built. The
-bench of stepping B passes, and ECO A's reason is recorded (a waiting half
-issued 151 cycles late against a stream of 256-bit loads, bound 1). Three
-patch tools have been tried for ECO A. The first matched cones by random
-simulation, and its patch on a copy of the routed top needed 964 gates and
-failed equivalence (runs/eco_stepping_b_first.rst). The second proves its
-patch equal to the patched RTL with a SAT solver, and needed 1,605 gates
-(runs/eco_stepping_b_second.rst). The third writes each change as a function
-of nets that the netlist already has, and its proven patch has 1,059 gates
-on a clock-tree netlist of the top (runs/eco_stepping_b_third.rst). All three
-miss the 200-cell goal, because synthesis folded the changed arbiter signals
-into the gates behind them: for 106 endpoints the new function needs more
-than 24 existing nets, or the search for its inputs did not settle. No patch was placed or routed, and ECO B was not run.
+Stepping B is not signed off, and its hand-off views are not built. The
+bench of stepping B passes under sign-off, and ECO A's reason is recorded (a
+waiting half issued 151 cycles late against a stream of 256-bit loads, bound
+1). Three patch tools have been tried for ECO A, and the smallest proven
+patch has 1,059 gates: synthesis folded the changed arbiter signals into the
+gates behind them, so for 106 endpoints the new function needs more than 24
+existing nets (runs/eco_stepping_b_third.rst). That patch now runs through
+the physical ECO stage on a copy of the routed top: legalized with the
+unchanged cells locked, routed to 0 markers and streamed, and proved equal
+to the patched RTL (runs/eco_physical_first.rst). Its timing is far from
+met, and removing the gates that the patch leaves without a reader breaks
+the frozen placement. ECO B's patch is proven and its physical run had not
+finished.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
@@ -116,7 +115,7 @@ a clean checkout at the release commit. What stands now:
 | Level | Stepping A | Stepping B |
 |---|---|---|
 | `vlu_bank` | SIGNOFF PASS, `--release` PASS (04d4f01) | the same bank files (the ECOs change no bank cell) |
-| `vlu` | not signed off (signoff/pending) | not built: the physical ECOs are open |
+| `vlu` | not signed off: setup -5.2 ps and hold -1.9 ps, both listed in signoff/pending (fa1ebbb) | not built: ECO A is routed on a copy of an earlier stepping-A top and misses its cell goal and timing; ECO B's route is unfinished |
 
 ## Building and testing
 
@@ -140,7 +139,7 @@ place, scan, cts, grt, route, eco, finish and gds, `make <level>-image`,
 `make flat-timing`, `make vt-share`, `make clock-report`, `make ready-reserve`,
 `make netlist-bench`, `make sram-markers` (each with a `-bad` twin), `make model`, `make signoff`,
 `make vlu_bank-views` (the routed bank's views, which the top's sign-off reads), `make vlu_bank-snapshot` (copies them into flow/vlu/bank_views, which the top is built against)
-and `make views` (the hand-off views of stepping A).
+and `make views` (the hand-off views of both steppings; `make views-a` for stepping A alone).
 `build/` is where every result goes; it may be a link to a cache folder.
 
 ## Layout of the repository
