@@ -262,12 +262,14 @@ from the databases that ``make signoff`` builds in ``build/``.
      - The Verilog written at the finish stage, one file per level. The top's
        netlist instantiates the bank as a cell.
    * - SPEF
-     - One file per level, extracted at the finish stage. See below.
+     - One extraction per level, at the finish stage, written once under
+       each corner's name (``vlu_SS.spef`` and so on). See below.
    * - SDC
      - Copies of each level's ``func.sdc`` and ``shift.sdc``.
 
 Each Liberty session loads only the kit's libraries of its corner and reads
-the level's functional SDC with every ``set_driving_cell`` line removed,
+the level's functional SDC without the flow's own margins and with every
+``set_driving_cell`` line removed,
 because ``write_timing_model`` would count a port's driving cell into every
 arc. The SRAM derate follows the corner (see section SRAM timing view). After
 writing the model, the script adds ``max_transition : 320`` to every input pin
