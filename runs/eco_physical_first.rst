@@ -116,5 +116,7 @@ endpoints. The four new registers sit in ``spare_regs_0_flop_core``,
     [INFO FLW-0083] eco: 1753 cells added, 0 moved, 1535 removed, 1753 added or moved
     [INFO FLW-0084] eco: 3202 nets to route
 
-Legalization moved new cells by at most 31.6 um. The route, fill, GDS and
-sign-off of ECO B had not finished when this record was written.
+Legalization moved new cells by at most 31.6 um. Its route was started again
+on eight threads and read 20,169 markers after pass 0 and 7,759 after pass 1;
+pass 2 stood at 6,730 markers at 80% after 25 minutes. The route, fill, GDS
+and sign-off of ECO B had not finished when this record was written.
