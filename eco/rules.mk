@@ -74,7 +74,7 @@ $(eco_dir)/$(1)/eco.stamp: $(eco_dir)/$(1)/patch.tcl $(eco_from_$(1))/6_final.od
 $(eco_dir)/$(1)/5_eco.odb: $(eco_dir)/$(1)/eco.stamp
 	$$(call run,vlu,eco_patch,SOURCE=$(eco_from_$(1))/6_final.odb PATCH=$(eco_dir)/$(1)/patch.tcl STAGE=eco_patch $$(call openroad,blocks))
 
-$(eco_dir)/$(1)/finish.stamp: $(eco_dir)/$(1)/5_eco.odb $(vlu_common) flow/lib/eco_finish.tcl flow/lib/names.tcl FORCE
+$(eco_dir)/$(1)/finish.stamp: $(eco_dir)/$(1)/5_eco.odb $(vlu_common) flow/lib/eco_finish.tcl flow/lib/finish.tcl flow/lib/names.tcl FORCE
 	$$(stamp)
 $(eco_dir)/$(1)/6_final.odb: $(eco_dir)/$(1)/finish.stamp
 	$$(call run,vlu,eco_finish,STAGE=eco_finish $$(call openroad,blocks))

@@ -2,7 +2,12 @@ set corners {SS FF}
 source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
-read_db $out/5_2_eco.odb
+# The ECO stages finish their own routed database under a stage name of their own.
+if {![info exists finish_source]} {
+  set finish_source $out/5_2_eco.odb
+  set finish_stage finish
+}
+read_db $finish_source
 set_layer_parasitics
 set ::clock_tree_built 1
 read_constraints flow/$level/func.sdc
@@ -53,4 +58,4 @@ write_spef $out/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/6_final.spef
 }
-report_stage finish
+report_stage $finish_stage

@@ -12,16 +12,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   set plan {}
   foreach {name need} $misses {
-    set setup [get_property [get_pins $name] slack_max]
-    if {$setup eq "INF"} {
-      set setup 1e9
-    }
-    set choice {}
-    foreach {cell delay} $delay_cell_table {
-      if {$delay + $setup_guard > $setup} break
-      set choice $cell
-      if {$delay / $fast_ratio >= $need} break
-    }
+    set choice [delay_cell_for $need [get_property [get_pins $name] slack_max]]
     if {$choice ne {}} {
       lappend plan $name $choice
     }

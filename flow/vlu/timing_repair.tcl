@@ -1,8 +1,6 @@
 # SETUP AND HOLD REPAIR
 # The clock stage and the eco stage source this in place of the flow's own repair. Every input path needs about 60 ps of hold at FF against the reference register, which is about 160 ps at SS. The flow's hold repair put that delay on nets that the long paths share: on the run of commit 5ee2403, four HB4 cells sat on the request inputs' paths into the arbiter's fault index (-212.7 ps setup after the tree). Delay cells on failing setup paths are therefore taken out, setup is repaired, and each hold miss then gets its delay on the pin of its shortest path that has the most setup slack, where it delays the fewest long paths.
 source flow/vlu/delay_cells.tcl
-set fast_ratio 2.6
-set setup_guard 10.0
 
 # Instance pins of a path's data part, from its start to its end. The timer's path runs on back through the launch clock's tree, and a delay cell there moves the launching registers' clock: on the build of commit fa1ebbb, 44 cells stood on clock nets and delayed the captures of other paths into hold misses. The walk back from the end therefore stops at the launching clock pin or the input port.
 proc path_pins {path_end} {
@@ -64,12 +62,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         set best_setup $setup
       }
     }
-    set choice {}
-    foreach {cell delay} $delay_cell_table {
-      if {$delay + $setup_guard > $best_setup} break
-      set choice $cell
-      if {$delay / $fast_ratio >= $need} break
-    }
+    set choice [delay_cell_for $need $best_setup]
     if {$choice eq {}} {
       incr unfixed
       continue
