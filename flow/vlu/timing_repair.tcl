@@ -2,12 +2,29 @@
 # The clock stage and the eco stage source this in place of the flow's own repair. Every input path needs about 60 ps of hold at FF against the reference register, which is about 160 ps at SS. The flow's hold repair put that delay on nets that the long paths share: on the run of commit 5ee2403, four HB4 cells sat on the request inputs' paths into the arbiter's fault index (-212.7 ps setup after the tree). Delay cells on failing setup paths are therefore taken out, setup is repaired, and each hold miss then gets its delay on the pin of its shortest path that has the most setup slack, where it delays the fewest long paths.
 source flow/vlu/delay_cells.tcl
 
-# Instance pins of a path's data part, from its start to its end. The timer's path runs on back through the launch clock's tree, and a delay cell there moves the launching registers' clock: on the build of commit fa1ebbb, 44 cells stood on clock nets and delayed the captures of other paths into hold misses. The walk back from the end therefore stops at the launching clock pin or the input port.
+# Instance pins of a path's data part, from its start to its end. The timer's path runs on back through the launch clock's tree, and a delay cell there moves the launching registers' clock: on the build of commit fa1ebbb, 44 cells stood on clock nets and delayed the captures of other paths into hold misses. The walk back from the end therefore stops at the launching clock pin (the clock input of a register, clock gate or macro) or the input port.
 proc path_pins {path_end} {
+  set block [ord::get_db_block]
   set pins {}
+  set first 1
   foreach pin [[$path_end path] pins] {
-    if {[get_property $pin is_clock] || [string first / [get_full_name $pin]] < 0} break
-    lappend pins $pin
+    set name [get_full_name $pin]
+    if {!$first} {
+      if {[string first / $name] < 0} break
+      # The database escapes the brackets of instance names, not those of pin names.
+      set slash [string last / $name]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 92 "timing repair: no pin $name in the database"
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ([$master isSequential] || ([$master isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"))} break
+    }
+    set first 0
+    if {[string first / $name] >= 0} {
+      lappend pins $pin
+    }
   }
   return [lreverse $pins]
 }
