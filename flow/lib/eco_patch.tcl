@@ -281,9 +281,17 @@ foreach point $patch_points {
 }
 
 # DEAD GATES
-# Gates whose outputs no longer reach anything are removed, back from the cut drivers and the nets that lost readers, so that spares and the rest stay.
-proc readers {net} {
-  expr {[llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]] + [llength [$net getBTerms]]}
+# Gates whose outputs no longer reach anything stay where they are, with their inputs on their routed nets, since stepping A's frozen placement counts a removed cell as a change and a dead gate left in place changes no wire. They are counted, back from the cut drivers and the nets that lost readers; a gate is dead once every reader of its outputs is dead.
+set dead_cells [dict create]
+proc live_readers {net} {
+  global dead_cells
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $dead_cells [[$iterm getInst] getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
 set pending [lmap inst $cut_drivers {$inst getName}]
 foreach net $cut_nets {
@@ -293,35 +301,30 @@ foreach net $cut_nets {
     }
   }
 }
-set swept 0
 while {$pending ne ""} {
-  set inst [$block findInst [lindex $pending end]]
+  set name [lindex $pending end]
   set pending [lrange $pending 0 end-1]
-  if {$inst eq "NULL" || [lsearch -exact $used_spares $inst] >= 0 || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [dict exists $dead_cells $name] || [lsearch -exact $used_spares $inst] >= 0 || [string match spare_* $name] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
   set dead 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [readers [$iterm getNet]] > 0} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [live_readers [$iterm getNet]] > 0} {
       set dead 0
     }
   }
   if {!$dead} continue
-  set inputs {}
+  dict set dead_cells $name 1
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    lappend inputs [$net getName]
-  }
-  odb::dbInst_destroy $inst
-  incr swept
-  foreach name [lsort -unique $inputs] {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend pending [[$iterm getInst] getName]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend pending [[$driver getInst] getName]
       }
     }
   }
 }
+set swept [dict size $dead_cells]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
@@ -335,11 +338,87 @@ foreach value [dict keys $constants] {
   $inst setPlacementStatus PLACED
 }
 
+# SIZING OF THE PATCH
+# The patch tool writes each gate at its smallest drive, and on the ea35145 top one INVx1 of ECO A drove 88 loads (97.5 fF, 1.2 ns of slew at SS), so the patch missed setup by 1.5 ns. Only the patch is repaired: every cell and net of the start database that no patch pin touches is held by dont_touch, and the loads of the patch's nets stay free, as the repair cannot buffer ahead of a held pin. A start cell that the repair sizes up is given its old master back.
+set held {}
+set patch_nets [dict create]
+set free_loads [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set patch_nets [$net getName] 1
+    }
+  }
+}
+foreach inst $used_spares {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set patch_nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $patch_nets] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set free_loads [[$iterm getInst] getName] 1
+    }
+  }
+}
+set is_patch [dict create]
+foreach inst [concat $added $used_spares] {
+  dict set is_patch $inst 1
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [dict exists $is_patch $inst] || [dict exists $free_loads [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -skip_last_gasp -sequence "sizeup,buffer"
+foreach object $held {
+  $object setDoNotTouch 0
+}
+# The repair may size up a free load of a patch net. Such a start cell takes its old master back, since stepping A's frozen placement counts a resized cell.
+set restored 0
+foreach name [dict keys $free_loads] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $placed $name]} continue
+  set master [lindex [dict get $placed $name] 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+utl::info FLW 93 "eco: $restored start cells sized by the repair take their old masters back"
+# The repair's buffers are new cells, to be legalized with the patch.
+foreach inst [$block getInsts] {
+  if {![is_fill $inst] && ![dict exists $placed [$inst getName]] && ![dict exists $is_patch $inst]} {
+    lappend added $inst
+    dict set is_patch $inst 1
+  }
+}
+report_worst_slack -max
+step_done "sizing of the patch"
+
 # LEGALIZATION
-# Every cell of the start database is locked, so that only the added cells move.
+# Every cell of the start database that keeps its master is locked, so that only the added and the resized cells move.
+set is_added [dict create]
+foreach inst $added {
+  dict set is_added $inst 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_added $inst] && (![dict exists $placed $name] || [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -370,7 +449,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 85 "eco: bank instance [$inst getName] moved"
   }
 }
-utl::info FLW 82 "eco: [llength $patch_gates] gates ($spare_count on spares), $flop_count spare flops, $swept dead cells removed"
+utl::info FLW 82 "eco: [llength $patch_gates] gates ($spare_count on spares), $flop_count spare flops, $swept dead cells left in place"
 utl::info FLW 83 "eco: $new_cells cells added, $moved moved, $removed removed, [expr {$new_cells + $moved}] added or moved"
 
 # WIRES TO REDO
