@@ -10,7 +10,7 @@ both load pipes, stores and fills under the ordering rules, steers the bank
 outputs onto two 256-bit result ports, joins split pairs and holds the
 AXI4-Lite register block.
 
-<img src="runs/vlu_route_leaf_split.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
+<img src="runs/vlu_route_path_walk.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
 
 The routed top (`vlu`, 210.9 x 733.9 um): the eight bank partitions
 (`vlu_bank`, 138.7 x 78.3 um each) in one column, the top's logic in the
@@ -26,36 +26,36 @@ was rebuilt from synthesis with the flow of commit 31979ed and judged by
 files of commit ea35145, and from its clock stage with those of fa1ebbb, it
 came out identical, and `make signoff-vlu_bank` passed with the same figures.
 The top's figures come from `make signoff-vlu` on its build with the files of
-commit fa1ebbb (runs/top_leaf_split.rst). Figures on SRAM paths rest on the
+commit 6ad1649, rebuilt from its clock stage (runs/top_path_walk.rst). Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the fa1ebbb build: 27 checks pass, DRC, LVS, IR drop, rtl and levels among them; slack is open (setup and hold below), and clocks failed only on the pending rows of clock slew and port skew, which now pass and are removed | runs/top_leaf_split.rst (fa1ebbb) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the 6ad1649 build: 26 checks pass, DRC, LVS, IR drop, rtl, equiv and clocks among them; slack is open (setup and hold below); electrical fails on 4 pins at 339.6 ps of slew at SS (limit 320), listed; levels failed only because the bank's restreamed GDS had no run of its own | runs/top_path_walk.rst (6ad1649) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Core clock, top | the same | -5.2 ps at SS on 1 endpoint (`res_ready` into a result-queue clock gate enable), listed with five attempts; best -2.7 ps (ea35145) | runs/top_leaf_split.rst (fa1ebbb) |
-| Hold | met at every corner, both levels | bank +9.5 ps at FF; top -1.9 ps at FF on 5 endpoints, TT and SS met | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_leaf_split.rst (fa1ebbb) |
-| Flat timing | own script, both levels' netlists and parasitics | setup -5.2 ps at SS (the gate enable) and -1.5 ps at a bank input register that the bank's view reads as met; hold -9.0 ps at FF on 12 endpoints in the top, where the levels read -1.9 ps on 5; inside the banks hold +9.5 ps at FF | `make flat-timing` (fa1ebbb) |
+| Core clock, top | the same | -0.7 ps at SS on 1 endpoint (`res_ready` into a result-queue clock gate enable), listed with five attempts and its cause | runs/top_path_walk.rst (6ad1649) |
+| Hold | met at every corner, both levels | bank +9.5 ps at FF; top -0.3 ps at FF on 5 endpoints (store registers into the store bus), TT and SS met | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_path_walk.rst (6ad1649) |
+| Flat timing | own script, both levels' netlists and parasitics | fails on the levels' own misses only: setup -0.7 ps at SS (the gate enable) and hold -0.3 ps at FF on the same 5 endpoints as the top; inside the banks setup +20.3 ps and hold +9.5 ps | `make flat-timing` (6ad1649) |
 | Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and on the final netlists of both levels | signoff bench and gatesim, `make netlist-bench` (fa1ebbb) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
-| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; fa1ebbb) |
-| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (fa1ebbb) |
-| Channels | at most 12 um | 10.02 um | `make check-floorplan` (fa1ebbb) |
-| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, fa1ebbb top) |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_leaf_split.rst (fa1ebbb) |
-| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_leaf_split.rst (fa1ebbb) |
-| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (fa1ebbb) |
+| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; 6ad1649) |
+| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (6ad1649) |
+| Channels | at most 12 um | 10.02 um | `make check-floorplan` (6ad1649) |
+| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, 6ad1649 top) |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_path_walk.rst (6ad1649) |
+| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_path_walk.rst (6ad1649) |
+| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (6ad1649) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
-| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 57.4 ps at TT; port-register skew 41.9 ps at SS (limit 58.8); register skew 112.2 ps at SS and 90.5 ps at FF, mean insertion 683.1 ps at SS, bank clock pins 399.0 ps | sign-off and `make clock-report` (fa1ebbb) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.0 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (fa1ebbb) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +188.7 ps, grant +199.2 ps, W capture +219.6 ps at SS (pass) | `make ready-reserve` (fa1ebbb) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` (abadb78), `make scan-shift-top` (fa1ebbb) |
+| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 57.2 ps at TT; port-register skew 41.6 ps at SS (limit 58.8); register skew 117.8 ps at SS and 95.7 ps at FF, mean insertion 681.9 ps at SS, bank clock pins 405.6 ps | sign-off and `make clock-report` (6ad1649) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 0.79% | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (6ad1649) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +179.8 ps, grant +196.3 ps, W capture +198.3 ps at SS (pass) | `make ready-reserve` (6ad1649) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` (abadb78), `make scan-shift-top` (6ad1649) |
 | Four-state | no unknown control output after reset | pass | `make four-state` (ea35145) |
-| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, fa1ebbb top) |
-| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, fa1ebbb top) |
+| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, 6ad1649 top) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, 6ad1649 top) |
 | ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates; placed and routed on a copy of the ea35145 top it added 945 cells and removed 801, routed to 0 markers and passes equivalence, but misses the 200-cell goal, fails frozen placement on the removed gates and misses setup by 1.5 ns. ECO B's patch is proven at 1,788 gates and not yet routed | runs/eco_physical_first.rst (2703fc1), runs/eco_stepping_b_third.rst (b3f6580) |
 
 ## Status
@@ -70,18 +70,19 @@ supply bars, its whole sign-off passes and `signoff run --release` passes at
 commit 04d4f01. Its placement utilization is 48.9% against the 47% setting,
 and the floorplan check passes.
 
-The top is not signed off, and every check but slack passes. The build of
-commit fa1ebbb splits the clock tree's tall leaves at the clock stage, which
-took clock slew from 211 ps to 57.4 ps and port-register skew from 70.4 ps to
-41.9 ps. The rtl check passes with the arbiter's two constant registers
-listed as removed by synthesis. Two small misses remain, both listed in
-signoff/pending with their causes. Setup misses by 5.2 ps at one clock gate
-enable, where the gate takes its clock about 260 ps ahead of the port
-budgets' reference register. Hold misses by 1.9 ps at FF on 5 endpoints,
-all through delay cells that the path-aware hold repair had put on clock
-nets. Commit 7da5787 stops that repair at the launching clock pin; no build
-has used it yet, and the next top build redoes its clock stage
-(runs/top_leaf_split.rst).
+The top is not signed off. Three small misses remain, each listed in
+signoff/pending with its cause. The build of commit 6ad1649 redoes the clock
+stage with the hold repair's path walk mended, so that no delay cell goes on
+a clock net (runs/top_path_walk.rst). Hold went from -1.9 ps to -0.3 ps at FF
+on 5 endpoints, and flat timing now reads the same figures as the levels (it
+read -9.0 ps of hold). Setup misses by 0.7 ps at one clock gate enable
+(was 5.2 ps): the gate takes its clock about 260 ps ahead of the port
+budgets' reference register, and its enable runs about 210 um of wire from
+`res_ready` to logic placed 100 um away and back. The new build also has 4
+input pins at 339.6 ps of slew at SS against the 320 ps limit, on two bank
+output nets, which the fa1ebbb build did not have. Clock slew (57.2 ps at
+TT), port-register skew (41.6 ps at SS), DRC, LVS, IR drop, rtl and equiv
+pass.
 
 Stepping B is not signed off, and its hand-off views are not built. The
 bench of stepping B passes under sign-off, and ECO A's reason is recorded (a
@@ -115,7 +116,7 @@ a clean checkout at the release commit. What stands now:
 | Level | Stepping A | Stepping B |
 |---|---|---|
 | `vlu_bank` | SIGNOFF PASS, `--release` PASS (04d4f01) | the same bank files (the ECOs change no bank cell) |
-| `vlu` | not signed off: setup -5.2 ps and hold -1.9 ps, both listed in signoff/pending (fa1ebbb) | not built: ECO A is routed on a copy of an earlier stepping-A top and misses its cell goal and timing; ECO B's route is unfinished |
+| `vlu` | not signed off: setup -0.7 ps, hold -0.3 ps and slew 339.6 ps at SS on 4 pins, each listed in signoff/pending (6ad1649) | not built: ECO A is routed on a copy of an earlier stepping-A top and misses its cell goal and timing; ECO B's route is unfinished |
 
 ## Building and testing
 
