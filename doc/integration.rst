@@ -236,9 +236,12 @@ the block's 3%.
 Hand-off views
 --------------
 
-``make views`` writes the views of stepping A under
-``build/views/stepping_a``, with the bank's in ``vlu_bank/`` below it. It works
-from the databases that ``make signoff`` builds in ``build/``.
+``make views`` writes the views of both steppings, stepping A under
+``build/views/stepping_a`` and stepping B under ``build/views/stepping_b``,
+each with the bank's views in ``vlu_bank/`` below it (``make views-a`` and
+``make views-b`` write one stepping). It works from the databases that
+``make signoff`` builds in ``build/``: stepping A from the top's own build,
+stepping B from the database after ECO B (``build/eco/b``).
 
 .. list-table::
    :header-rows: 1
@@ -369,11 +372,27 @@ and Liberty views differ.
 
 Make builds the stepping-B database as ECO B applied to the database of ECO A
 (``build/eco/b``), and its sign-off configuration is ``signoff/vlu_b.toml``
-with the same limits, a frozen table and the 200-cell goal. ``make views``
-writes stepping A only, and the Makefile has no target yet for stepping B's
-views. They may be built only from a stepping-B database that has passed its
-own sign-off. Until such a database exists, stepping B cannot be handed off.
+with the same limits, a frozen table against stepping A and the 200-cell
+goal. ECO A's database alone (``build/eco/a``) is judged by
+``signoff/vlu_eco_a.toml``. ``make views-b`` writes stepping B's views from
+``build/eco/b`` in the same way as stepping A's, with the same bank views.
 
+What the ECO scripts change in the top, in the order they run:
+
+* The patch: gates that compute the changed functions from the routed nets,
+  written by ``flow/lib/eco_rectify.py`` and proved equal to the patched RTL
+  before it is written. New registers take free spare flops, which already
+  sit on clock leaves and scan chains; no clock buffer is added or moved.
+* Gates that the patch leaves without a reader stay in place, with their
+  inputs on their routed nets.
+* The patch's own cells are sized and buffered for their loads; every cell
+  and net of the start database that no patch pin touches is held, and any
+  start cell that the repair sizes takes its old master back.
+* The new cells are legalized with every other cell locked, and only the
+  nets whose pins changed are routed again.
+* A hold round on the routed ECO's extracted wires puts a delay cell at each
+  failing endpoint's own pin where its setup slack takes it, and routes the
+  nets in front of the new cells again.
 
 Known misses
 ------------

@@ -74,7 +74,14 @@ $(eco_dir)/$(1)/eco.stamp: $(eco_dir)/$(1)/patch.tcl $(eco_from_$(1))/6_final.od
 $(eco_dir)/$(1)/5_eco.odb: $(eco_dir)/$(1)/eco.stamp
 	$$(call run,vlu,eco_patch,SOURCE=$(eco_from_$(1))/6_final.odb PATCH=$(eco_dir)/$(1)/patch.tcl STAGE=eco_patch $$(call openroad,blocks))
 
-$(eco_dir)/$(1)/finish.stamp: $(eco_dir)/$(1)/5_eco.odb $(vlu_common) flow/lib/eco_finish.tcl flow/lib/finish.tcl flow/lib/names.tcl FORCE
+# Hold on the routed ECO's extracted wires: a delay cell at each failing endpoint's pin where its setup slack takes it, and the nets in front of the new cells routed again.
+$(eco_dir)/$(1)/hold.stamp: $(eco_dir)/$(1)/5_eco.odb $(vlu_common) flow/lib/eco_extract.tcl flow/lib/eco_hold.tcl flow/vlu/delay_cells.tcl flow/lib/eco_route.tcl flow/lib/names.tcl FORCE
+	$$(stamp)
+$(eco_dir)/$(1)/5_eco_hold.odb: $(eco_dir)/$(1)/hold.stamp
+	$$(call run,vlu,eco_extract,STAGE=eco_extract $$(call openroad,blocks))
+	$$(call run,vlu,eco_hold,STAGE=eco_hold $$(call openroad,blocks))
+
+$(eco_dir)/$(1)/finish.stamp: $(eco_dir)/$(1)/5_eco_hold.odb $(vlu_common) flow/lib/eco_finish.tcl flow/lib/finish.tcl flow/lib/names.tcl FORCE
 	$$(stamp)
 $(eco_dir)/$(1)/6_final.odb: $(eco_dir)/$(1)/finish.stamp
 	$$(call run,vlu,eco_finish,STAGE=eco_finish $$(call openroad,blocks))
@@ -94,6 +101,7 @@ eco-$(1): $(eco_dir)/$(1)/sources.sha256
 eco-$(1)-synth: $(eco_dir)/$(1)/1_synth.v
 eco-$(1)-patch: $(eco_dir)/$(1)/patch.tcl
 eco-$(1)-route: $(eco_dir)/$(1)/5_eco.odb
+eco-$(1)-hold: $(eco_dir)/$(1)/5_eco_hold.odb
 eco-$(1)-finish: $(eco_dir)/$(1)/6_final.odb
 eco-$(1)-gds: $(eco_dir)/$(1)/6_final.gds
 endef
@@ -103,4 +111,4 @@ $(foreach eco,a b,$(eval $(call eco_rules,$(eco))))
 eco-clean:
 	rm -rf $(eco_dir)
 
-.PHONY: eco-clean $(foreach eco,a b,eco-$(eco) $(addprefix eco-$(eco),-synth -patch -route -finish -gds))
+.PHONY: eco-clean $(foreach eco,a b,eco-$(eco) $(addprefix eco-$(eco),-synth -patch -route -hold -finish -gds))

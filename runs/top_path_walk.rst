@@ -85,7 +85,8 @@ electrical, levels; open: slack``. DRC (3 of 3), LVS (7 of 7), IR drop
 the bench (54.4 GB/s, 6 cycles), gate-level simulation and goals pass. The
 levels check failed only because the bank's GDS, streamed again by its
 finish stage after commit 34654e7, had not been judged by a run of the
-bank's own; ``make signoff-vlu_bank`` was run again for it (see below).
+bank's own. ``make signoff-vlu_bank`` was then run on that GDS and passed
+(28 checks), and ``make signoff-vlu`` was run again (below).
 
 * Hold: -0.3 ps at FF on 5 endpoints, the write-in store registers into the
   store bus registers (was -1.9 ps). No clock path of these runs through a
@@ -122,5 +123,6 @@ from 640.3 to 758.1 ps (skew 117.8 ps, mean 681.9 ps), the banks' clock pins
 within 9.0 ps, axi_clk within 4.8 ps. ``make vt-share``: 0.0% SLVT at both
 levels.
 
-What was not run: the bank's sign-off (its files are unchanged), four-state,
-scan-shift-top and netlist-bench on this build.
+``make scan-shift-top``: 9 of 9 chains shift. ``make netlist-bench``: 54.40
+GB/s and 6 cycles on the final netlists (pass). Four-state was not run on
+this build.

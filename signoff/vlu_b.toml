@@ -14,7 +14,7 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # FROZEN DESIGN
-# ECO B on the database of ECO A keeps the ports and their pins, the outline, the clock tree and every placed cell, the banks among them. The ECO may remove the gates that its patch leaves without a reader, and its new registers rename the spare flops that hold them.
+# ECO B on the database of ECO A keeps the ports and their pins, the outline, the clock tree and every placed cell, the banks among them. The gates that its patch leaves without a reader stay in place, and its new registers rename the spare flops that hold them.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

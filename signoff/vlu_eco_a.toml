@@ -14,12 +14,10 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # FROZEN DESIGN
-# ECO A on stepping A keeps the ports and their pins, the outline, the clock tree and every placed cell, the banks among them. The ECO may remove the gates that its patch leaves without a reader, and its new registers rename the spare flops that hold them.
+# ECO A on stepping A keeps the ports and their pins, the outline, the clock tree and every placed cell, the banks among them. It only adds cells: the gates that its patch leaves without a reader stay in place, and it needs no spare flop.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_arbiter_*_flop", "spare_regs_*_flop_core", "spare_regs_*_flop_axi", "u_arbiter.pair_row_change[4]$*", "u_arbiter.pair_row_change[6]$*"]
-reason = "a spare flop that holds a new register keeps its place, clock leaf and scan chain but takes the register's name, by which equivalence pairs it"
 
 # Each ECO adds or moves at most 200 cells of the top.
 [[goal]]

@@ -25,6 +25,8 @@ was rebuilt from synthesis with the flow of commit 31979ed and judged by
 (runs/bank_scan_enable_rc.rst). Rebuilt on the present build host with the
 files of commit ea35145, and from its clock stage with those of fa1ebbb, it
 came out identical, and `make signoff-vlu_bank` passed with the same figures.
+Its finish stage, run again at commit 34654e7, streamed its GDS anew, and
+`make signoff-vlu_bank` passed again on that GDS (28 checks).
 The top's figures come from `make signoff-vlu` on its build with the files of
 commit 6ad1649, rebuilt from its clock stage (runs/top_path_walk.rst). Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
@@ -37,7 +39,7 @@ macro's typical-only view and are estimates.
 | Core clock, top | the same | -0.7 ps at SS on 1 endpoint (`res_ready` into a result-queue clock gate enable), listed with five attempts and its cause | runs/top_path_walk.rst (6ad1649) |
 | Hold | met at every corner, both levels | bank +9.5 ps at FF; top -0.3 ps at FF on 5 endpoints (store registers into the store bus), TT and SS met | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_path_walk.rst (6ad1649) |
 | Flat timing | own script, both levels' netlists and parasitics | fails on the levels' own misses only: setup -0.7 ps at SS (the gate enable) and hold -0.3 ps at FF on the same 5 endpoints as the top; inside the banks setup +20.3 ps and hold +9.5 ps | `make flat-timing` (6ad1649) |
-| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and on the final netlists of both levels | signoff bench and gatesim, `make netlist-bench` (fa1ebbb) |
+| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and on the final netlists of both levels | signoff bench and gatesim, `make netlist-bench` (6ad1649) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
