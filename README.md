@@ -58,7 +58,7 @@ macro's typical-only view and are estimates.
 | Four-state | no unknown control output after reset | pass | `make four-state` (ea35145) |
 | Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, 6ad1649 top) |
 | Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, 6ad1649 top) |
-| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates; placed and routed on a copy of the ea35145 top it added 945 cells and removed 801, routed to 0 markers and passes equivalence, but misses the 200-cell goal, fails frozen placement on the removed gates and misses setup by 1.5 ns. ECO B's patch is proven at 1,788 gates and not yet routed | runs/eco_physical_first.rst (2703fc1), runs/eco_stepping_b_third.rst (b3f6580) |
+| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates. With dead gates kept and the patch sized for its loads, ECO A on a copy of the fa1ebbb top adds 1,208 cells, moves or removes none, routes to 0 markers, and misses setup by 472.2 ps on the flow's extraction (was 1,504 ps); its hold round and sign-off did not finish. ECO B was not run again | runs/eco_physical_second.rst (c475c1c), runs/eco_stepping_b_third.rst (b3f6580) |
 
 ## Status
 
@@ -86,19 +86,23 @@ output nets, which the fa1ebbb build did not have. Clock slew (57.2 ps at
 TT), port-register skew (41.6 ps at SS), DRC, LVS, IR drop, rtl and equiv
 pass.
 
-Stepping B is not signed off, and its hand-off views are not built. The
-bench of stepping B passes under sign-off, and ECO A's reason is recorded (a
-waiting half issued 151 cycles late against a stream of 256-bit loads, bound
-1). Three patch tools have been tried for ECO A, and the smallest proven
-patch has 1,059 gates: synthesis folded the changed arbiter signals into the
-gates behind them, so for 106 endpoints the new function needs more than 24
-existing nets (runs/eco_stepping_b_third.rst). That patch now runs through
-the physical ECO stage on a copy of the routed top: legalized with the
-unchanged cells locked, routed to 0 markers and streamed, and proved equal
-to the patched RTL (runs/eco_physical_first.rst). Its timing is far from
-met, and removing the gates that the patch leaves without a reader breaks
-the frozen placement. ECO B's patch is proven and its physical run had not
-finished.
+Stepping B is not signed off and not built. The bench of stepping B passes
+under sign-off, and ECO A's reason is recorded (a waiting half issued 151
+cycles late against a stream of 256-bit loads, bound 1). Three patch tools
+have been tried for ECO A, and the smallest proven patch has 1,059 gates:
+synthesis folded the changed arbiter signals into the gates behind them, so
+for 106 endpoints the new function needs more than 24 existing nets
+(runs/eco_stepping_b_third.rst). The physical ECO stage now keeps the gates
+that the patch leaves without a reader, sizes and buffers the patch's own
+cells with the rest held, and ends with a hold round on the routed ECO. On a
+copy of the fa1ebbb top, ECO A added 1,208 cells, moved and removed none,
+routed to 0 markers and missed setup by 472.2 ps on the flow's extraction
+(runs/eco_physical_second.rst). Its hold round, finish and sign-off had not
+finished at landing, and ECO B was not run again.
+
+The hand-off views of stepping A are built by `make views-a` from the 6ad1649
+build (LEF, Liberty per corner, netlists, SPEF per corner, SDCs and GDS of
+both levels); those of stepping B are not, since stepping B is not built.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
@@ -117,8 +121,8 @@ a clean checkout at the release commit. What stands now:
 
 | Level | Stepping A | Stepping B |
 |---|---|---|
-| `vlu_bank` | SIGNOFF PASS, `--release` PASS (04d4f01) | the same bank files (the ECOs change no bank cell) |
-| `vlu` | not signed off: setup -0.7 ps, hold -0.3 ps and slew 339.6 ps at SS on 4 pins, each listed in signoff/pending (6ad1649) | not built: ECO A is routed on a copy of an earlier stepping-A top and misses its cell goal and timing; ECO B's route is unfinished |
+| `vlu_bank` | SIGNOFF PASS (again on its restreamed GDS at 34654e7), `--release` PASS (04d4f01) | the same bank files (the ECOs change no bank cell) |
+| `vlu` | not signed off: setup -0.7 ps, hold -0.3 ps and slew 339.6 ps at SS on 4 pins, each listed in signoff/pending (6ad1649) | not built: ECO A runs on a copy of the fa1ebbb top and misses its cell goal and setup; ECO B was not run with the present ECO stage |
 
 ## Building and testing
 
