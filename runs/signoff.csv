@@ -11,7 +11,7 @@ vlu,exceptions,7
 vlu,hold_slack_ns,-0.000333
 vlu,max_delays_ns,1.176
 vlu,period_ns,1.176
-vlu,power_mw,14.2158
+vlu,power_mw,221.976
 vlu,setup_slack_ns,-0.000659
 vlu,synth_cells,24130
 vlu,timed_endpoints,49917

@@ -80,13 +80,22 @@ Sign-off
 
 The run ended ``SIGNOFF FAIL vlu (not signed off): 26 passed; failed:
 electrical, levels; open: slack``. DRC (3 of 3), LVS (7 of 7), IR drop
-(0.79% on VSS, 0.75% on VDD, at most 2.2%), rtl, equiv, clocks (clock slew
+(see the second run below), rtl, equiv, clocks (clock slew
 57.2 ps at TT against 60, port-register skew 41.6 ps at SS against 58.8),
 the bench (54.4 GB/s, 6 cycles), gate-level simulation and goals pass. The
 levels check failed only because the bank's GDS, streamed again by its
 finish stage after commit 34654e7, had not been judged by a run of the
 bank's own. ``make signoff-vlu_bank`` was then run on that GDS and passed
-(28 checks), and ``make signoff-vlu`` was run again (below).
+(28 checks), and ``make signoff-vlu`` was run again with the pending rows of
+this record::
+
+    SIGNOFF OPEN vlu (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first run recorded 14.2 mW of power and an IR drop of 0.79%; the second
+recorded 222.0 mW, as the fa1ebbb build did, and an IR drop of 1.58% on VDD
+and 1.51% on VSS at u_bank2 (at most 2.2%). The second run's figures are the
+recorded ones. Why the first run's power was lower was not looked into; it
+ran while the bank's GDS had no judging run of its own.
 
 * Hold: -0.3 ps at FF on 5 endpoints, the write-in store registers into the
   store bus registers (was -1.9 ps). No clock path of these runs through a

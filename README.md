@@ -34,7 +34,7 @@ macro's typical-only view and are estimates.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the 6ad1649 build: 26 checks pass, DRC, LVS, IR drop, rtl, equiv and clocks among them; slack is open (setup and hold below); electrical fails on 4 pins at 339.6 ps of slew at SS (limit 320), listed; levels failed only because the bank's restreamed GDS had no run of its own | runs/top_path_walk.rst (6ad1649) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on the 6ad1649 build: 27 checks pass, DRC, LVS, IR drop, rtl, equiv, levels and clocks among them; slack and electrical are open on listed misses: setup and hold below, and 4 pins at 339.6 ps of slew at SS (limit 320) | runs/top_path_walk.rst (6ad1649) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
 | Core clock, top | the same | -0.7 ps at SS on 1 endpoint (`res_ready` into a result-queue clock gate enable), listed with five attempts and its cause | runs/top_path_walk.rst (6ad1649) |
 | Hold | met at every corner, both levels | bank +9.5 ps at FF; top -0.3 ps at FF on 5 endpoints (store registers into the store bus), TT and SS met | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_path_walk.rst (6ad1649) |
@@ -52,7 +52,7 @@ macro's typical-only view and are estimates.
 | SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (6ad1649) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
 | Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 57.2 ps at TT; port-register skew 41.6 ps at SS (limit 58.8); register skew 117.8 ps at SS and 95.7 ps at FF, mean insertion 681.9 ps at SS, bank clock pins 405.6 ps | sign-off and `make clock-report` (6ad1649) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 0.79% | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (6ad1649) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.0 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (6ad1649) |
 | Ready/grant/W reserve | 120 ps (DR-10) | ready +179.8 ps, grant +196.3 ps, W capture +198.3 ps at SS (pass) | `make ready-reserve` (6ad1649) |
 | Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` (abadb78), `make scan-shift-top` (6ad1649) |
 | Four-state | no unknown control output after reset | pass | `make four-state` (ea35145) |
