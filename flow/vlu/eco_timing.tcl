@@ -1,4 +1,7 @@
 # ECO TIMING
+# Long nets near the slew limit get a repeater halfway before the timing repair.
+source flow/vlu/long_wires.tcl
+long_wire_repeaters BUFx4_ASAP7_75t_L 60 0.9
 source flow/vlu/timing_repair.tcl
 
 # HOLD AT DATA PINS

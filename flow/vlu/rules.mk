@@ -25,7 +25,7 @@ vlu_bank-views: $(final_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(f
 # The top's file list leaves out the bank's own module, which synthesis takes as a black box from the bank's timing view. Only the bank's ports matter there, so a new view alone does not start synthesis again.
 vlu_rtl := $(filter-out rtl/vlu_bank.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 vlu_views := $(bank_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(bank_views)/vlu_bank_$(corner).lib)
-vlu_common := flow/lib/platform.tcl flow/lib/report.tcl flow/lib/blocks.tcl flow/vlu/setup.tcl flow/vlu/func.sdc $(vlu_views)
+vlu_common := flow/lib/platform.tcl flow/lib/report.tcl flow/lib/blocks.tcl flow/vlu/setup.tcl flow/vlu/func.sdc flow/vlu/gate_uncertainty.tcl $(vlu_views)
 vlu_stage = $(call run,vlu,$(1),STAGE=$(1) $(call openroad,blocks))
 
 build/vlu/synth.stamp: $(vlu_rtl) rtl/vlu_bank.sv design.json flow/lib/synth.tcl flow/lib/synth_blocks.tcl flow/vlu/setup.tcl FORCE | $(bank_views)/vlu_bank_SS.lib
@@ -66,7 +66,7 @@ vlu_route_stage = $(call run,vlu,$(1),STAGE=$(1) THREADS=$(route_threads) openro
 build/vlu/5_route.odb: build/vlu/route.stamp
 	$(call vlu_route_stage,route)
 
-build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/eco_timing.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/eco_timing.tcl flow/vlu/long_wires.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)
