@@ -404,6 +404,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 48,480
      - 93,913
      - `top_leaf_split.rst`_
+   * - top from synthesis with the flow's margins timed as sign-off reads them, long-wire repeaters at the eco stage
+     - f3d8e98
+     - ``vlu``
+     - GDS, whole sign-off run
+     - -14.9 (sign-off)
+     - -47.6 (sign-off)
+     - +5.0 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 51,148
+     - 94,060
+     - `top_gate_uncertainty.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -428,3 +440,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_hold_repair.rst: top_hold_repair.rst
 .. _eco_physical_first.rst: eco_physical_first.rst
 .. _top_leaf_split.rst: top_leaf_split.rst
+.. _top_gate_uncertainty.rst: top_gate_uncertainty.rst

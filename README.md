@@ -10,7 +10,7 @@ both load pipes, stores and fills under the ordering rules, steers the bank
 outputs onto two 256-bit result ports, joins split pairs and holds the
 AXI4-Lite register block.
 
-<img src="runs/vlu_route_path_walk.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
+<img src="runs/vlu_route_gate_uncertainty.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
 
 The routed top (`vlu`, 210.9 x 733.9 um): the eight bank partitions
 (`vlu_bank`, 138.7 x 78.3 um each) in one column, the top's logic in the
@@ -26,38 +26,42 @@ was rebuilt from synthesis with the flow of commit 31979ed and judged by
 files of commit ea35145, and from its clock stage with those of fa1ebbb, it
 came out identical, and `make signoff-vlu_bank` passed with the same figures.
 Its finish stage, run again at commit 34654e7, streamed its GDS anew, and
-`make signoff-vlu_bank` passed again on that GDS (28 checks).
-The top's figures come from `make signoff-vlu` on its build with the files of
-commit 6ad1649, rebuilt from its clock stage (runs/top_path_walk.rst). Figures on SRAM paths rest on the
+`make signoff-vlu_bank` passed again on that GDS (28 checks). On a new build
+host, rebuilt from synthesis with the files of commit f3d8e98, its views came
+out the same as the committed snapshot and `make signoff-vlu_bank` passed
+(28 checks).
+The top's figures come from `make signoff-vlu` on its build from synthesis
+with the files of commit f3d8e98 (runs/top_gate_uncertainty.rst); the best
+earlier figures, from the 6ad1649 build, are in runs/top_path_walk.rst. Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN on the 6ad1649 build: 27 checks pass, DRC, LVS, IR drop, rtl, equiv, levels and clocks among them; slack and electrical are open on listed misses: setup and hold below, and 4 pins at 339.6 ps of slew at SS (limit 320) | runs/top_path_walk.rst (6ad1649) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the f3d8e98 build: 26 checks pass, DRC, LVS, IR drop, rtl, equiv, levels, crossings, gatesim and goals among them; slack (setup below) and clocks (clock slew below) miss, and electrical failed only on a pending row that its pass made stale; with the restated rows, `signoff run --only slack,clocks,electrical` reads electrical PASS, slack OPEN and clocks OPEN | runs/top_gate_uncertainty.rst (f3d8e98) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Core clock, top | the same | -0.7 ps at SS on 1 endpoint (`res_ready` into a result-queue clock gate enable), listed with five attempts and its cause | runs/top_path_walk.rst (6ad1649) |
-| Hold | met at every corner, both levels | bank +9.5 ps at FF; top -0.3 ps at FF on 5 endpoints (store registers into the store bus), TT and SS met | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_path_walk.rst (6ad1649) |
-| Flat timing | own script, both levels' netlists and parasitics | fails on the levels' own misses only: setup -0.7 ps at SS (the gate enable) and hold -0.3 ps at FF on the same 5 endpoints as the top; inside the banks setup +20.3 ps and hold +9.5 ps | `make flat-timing` (6ad1649) |
-| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and on the final netlists of both levels | signoff bench and gatesim, `make netlist-bench` (6ad1649) |
+| Core clock, top | the same | -14.9 ps at SS on 8 endpoints, input ports into the arbiter's west-strip registers and one result-queue gate enable, listed with seven attempts and its cause; the best so far -0.7 ps on 1 endpoint (6ad1649) | runs/top_gate_uncertainty.rst (f3d8e98); runs/top_path_walk.rst (6ad1649) |
+| Hold | met at every corner, both levels | bank +9.5 ps at FF; top met at every corner in both modes (+5.0 ps recorded; was -0.3 ps at FF on the 6ad1649 build) | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_gate_uncertainty.rst (f3d8e98) |
+| Flat timing | own script, both levels' netlists and parasitics | fails on the top level's own setup miss only: -14.9 ps at SS on the same 8 endpoints; hold met at every corner in both modes (+5.0 ps at FF in shift, at `scan_out[8]`); inside the banks setup +24.0 ps and hold +9.5 ps | `make flat-timing` (f3d8e98) |
+| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (f3d8e98) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
-| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; 6ad1649) |
-| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (6ad1649) |
-| Channels | at most 12 um | 10.02 um | `make check-floorplan` (6ad1649) |
-| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, 6ad1649 top) |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_path_walk.rst (6ad1649) |
-| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_path_walk.rst (6ad1649) |
-| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (6ad1649) |
+| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; f3d8e98) |
+| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (f3d8e98) |
+| Channels | at most 12 um | 10.02 um | `make check-floorplan` (f3d8e98) |
+| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, f3d8e98 top) |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_gate_uncertainty.rst (f3d8e98) |
+| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_gate_uncertainty.rst (f3d8e98) |
+| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (f3d8e98) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
-| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 57.2 ps at TT; port-register skew 41.6 ps at SS (limit 58.8); register skew 117.8 ps at SS and 95.7 ps at FF, mean insertion 681.9 ps at SS, bank clock pins 405.6 ps | sign-off and `make clock-report` (6ad1649) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.0 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (6ad1649) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +179.8 ps, grant +196.3 ps, W capture +198.3 ps at SS (pass) | `make ready-reserve` (6ad1649) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` (abadb78), `make scan-shift-top` (6ad1649) |
-| Four-state | no unknown control output after reset | pass | `make four-state` (ea35145) |
-| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, 6ad1649 top) |
-| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, 6ad1649 top) |
+| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 61.9 ps at TT on 2 pins under the store-bus leaf (miss, listed); port-register skew passes (a passing run prints no figure); register skew 101.1 ps at SS and 89.3 ps at FF, mean insertion 678.7 ps at SS, bank clock pins 397.3 ps within 8.5 ps | sign-off and `make clock-report` (f3d8e98) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.0 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (f3d8e98) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +173.4 ps, grant +189.7 ps, W capture +196.4 ps at SS (pass) | `make ready-reserve` (f3d8e98) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` and `make scan-shift-top` (f3d8e98) |
+| Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (f3d8e98) |
+| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, f3d8e98 top) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, f3d8e98 top) |
 | ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates. With dead gates kept and the patch sized for its loads, ECO A on a copy of the fa1ebbb top adds 1,208 cells, moves or removes none, routes to 0 markers, and misses setup by 472.2 ps on the flow's extraction (was 1,504 ps); its hold round and sign-off did not finish. ECO B was not run again | runs/eco_physical_second.rst (c475c1c), runs/eco_stepping_b_third.rst (b3f6580) |
 
 ## Status
@@ -72,19 +76,23 @@ supply bars, its whole sign-off passes and `signoff run --release` passes at
 commit 04d4f01. Its placement utilization is 48.9% against the 47% setting,
 and the floorplan check passes.
 
-The top is not signed off. Three small misses remain, each listed in
-signoff/pending with its cause. The build of commit 6ad1649 redoes the clock
-stage with the hold repair's path walk mended, so that no delay cell goes on
-a clock net (runs/top_path_walk.rst). Hold went from -1.9 ps to -0.3 ps at FF
-on 5 endpoints, and flat timing now reads the same figures as the levels (it
-read -9.0 ps of hold). Setup misses by 0.7 ps at one clock gate enable
-(was 5.2 ps): the gate takes its clock about 260 ps ahead of the port
-budgets' reference register, and its enable runs about 210 um of wire from
-`res_ready` to logic placed 100 um away and back. The new build also has 4
-input pins at 339.6 ps of slew at SS against the 320 ps limit, on two bank
-output nets, which the fa1ebbb build did not have. Clock slew (57.2 ps at
-TT), port-register skew (41.6 ps at SS), DRC, LVS, IR drop, rtl and equiv
-pass.
+The top is not signed off. Two misses remain, each listed in
+signoff/pending with its cause. The flow now times its own margins as
+sign-off reads them: the functional SDC puts them on clock pins, and the
+timer had carried them down the clock network, so registers behind a clock
+gate were timed with 55 ps of setup uncertainty and none for hold in every
+stage. The eco stage also puts a repeater halfway along long nets near the
+slew limit (runs/top_gate_uncertainty.rst). The top was rebuilt from
+synthesis with these files (commit f3d8e98) on a new build host. Hold now
+passes at every corner (was -0.3 ps at FF), and so does signal slew (was
+339.6 ps at SS on 4 pins). Setup misses by 14.9 ps at SS on 8 endpoints:
+input ports into the arbiter's registers in the west strip, clocked about
+120 ps ahead of the port budgets' reference register, and one result-queue
+gate enable. The eco stage read +1.8 ps on the worst of them before its
+route and the finish -13.2 ps after it. Clock slew misses at TT on 2 pins
+under one store-bus leaf (61.9 ps against 60), whose driver the eco stage
+had already sized to its largest step. DRC, LVS, IR drop (1.58%), rtl,
+equiv, crossings and gate-level simulation pass.
 
 Stepping B is not signed off and not built. The bench of stepping B passes
 under sign-off, and ECO A's reason is recorded (a waiting half issued 151
@@ -97,12 +105,16 @@ that the patch leaves without a reader, sizes and buffers the patch's own
 cells with the rest held, and ends with a hold round on the routed ECO. On a
 copy of the fa1ebbb top, ECO A added 1,208 cells, moved and removed none,
 routed to 0 markers and missed setup by 472.2 ps on the flow's extraction
-(runs/eco_physical_second.rst). Its hold round, finish and sign-off had not
-finished at landing, and ECO B was not run again.
+(runs/eco_physical_second.rst). On the top built from commit f3d8e98 the
+ECO stage added 1,258 cells (the same 1,059-gate patch, 112 gates on spares)
+and moved and removed none; its route was still running when these figures
+were committed, and its hold round, finish and sign-off were not run. ECO B
+was not run again.
 
-The hand-off views of stepping A are built by `make views-a` from the 6ad1649
-build (LEF, Liberty per corner, netlists, SPEF per corner, SDCs and GDS of
-both levels); those of stepping B are not, since stepping B is not built.
+`make views-a` builds the hand-off views of stepping A (LEF, Liberty per
+corner, netlists, SPEF per corner, SDCs and GDS of both levels); they were
+built from the 6ad1649 build, and have not been built from the f3d8e98
+build. Those of stepping B are not built, since stepping B is not built.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
@@ -122,7 +134,7 @@ a clean checkout at the release commit. What stands now:
 | Level | Stepping A | Stepping B |
 |---|---|---|
 | `vlu_bank` | SIGNOFF PASS (again on its restreamed GDS at 34654e7), `--release` PASS (04d4f01) | the same bank files (the ECOs change no bank cell) |
-| `vlu` | not signed off: setup -0.7 ps, hold -0.3 ps and slew 339.6 ps at SS on 4 pins, each listed in signoff/pending (6ad1649) | not built: ECO A runs on a copy of the fa1ebbb top and misses its cell goal and setup; ECO B was not run with the present ECO stage |
+| `vlu` | not signed off: SIGNOFF FAIL on setup (-14.9 ps at SS on 8 endpoints) and clock slew (61.9 ps at TT on 2 pins), each listed in signoff/pending (f3d8e98) | not built: ECO A was started on the f3d8e98 top and had not finished its patch route at landing; it misses its cell goal (1,059-gate patch); ECO B was not run with the present ECO stage |
 
 ## Building and testing
 
