@@ -43,6 +43,18 @@ sets its margins, so every stage from the floorplan on times the same
 constraints (FLW-0102: 187 margin pins and 18 gate outputs on this build).
 The SDC itself is unchanged, and sign-off reads it as before.
 
+After this build, the same figures moved into the functional SDC's own
+flow-only blocks, beside the margins they complete: each margin line gets
+its hold line, and the gates' outputs get the clock's own figures (every
+clock gate is on ``clk``). The proc, its reading of the SDC's text and its
+second list of the W-capture cells are gone. A timing session of the flow on
+this build's final database, with its own extraction, read the same worst
+slack and total negative slack for setup and hold, and the same slack on
+``store_bus_data[86]`` and ``u_arbiter.replay_before_fill``, with the SDC
+lines as with the proc. That session did not load the flow's clock setup,
+so its absolute figures are not the build's. The top has not been built
+with the SDC lines.
+
 The same commit adds ``flow/vlu/long_wires.tcl`` to the eco stage, for the
 slew miss of the 6ad1649 build (4 pins at 339.6 ps at SS). The eco stage's
 repair times a changed net by the kit's wire estimate, which is far below

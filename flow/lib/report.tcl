@@ -6,11 +6,6 @@ proc read_constraints {file} {
   if {[regexp -line {^\[WARNING STA-[0-9]+\].*not found} $text line]} {
     utl::error FLW 1 "$file names an object that does not exist: $line"
   }
-  # The flow's setup margins sit on clock pins, and OpenSTA carries a pin's uncertainty down the clock network behind it in place of the clock's own; gate_uncertainty.tcl puts the clock's own figures back behind those pins (its comment gives the finding).
-  if {[file tail $file] eq "func.sdc" && ([info exists ::gate_setup_margin] || [info exists ::ready_reserve])} {
-    source [file join [file dirname $file] gate_uncertainty.tcl]
-    restore_gate_uncertainty $file
-  }
 }
 
 # Stop on an unconstrained endpoint, an unclocked register or a combinational loop.

@@ -48,6 +48,7 @@ if {[info exists ::gate_setup_margin]} {
   set gate_clocks [get_pins -quiet -filter "is_clock" -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *]]
   if {[llength $gate_clocks]} {
     set_clock_uncertainty -setup [expr {35 + $::gate_setup_margin}] $gate_clocks
+    set_clock_uncertainty -hold 8 $gate_clocks
   }
 }
 if {[info exists ::ready_reserve]} {
@@ -56,6 +57,15 @@ if {[info exists ::ready_reserve]} {
   set w_capture [get_pins -quiet -filter "is_clock" -of_objects [get_cells {u_arbiter.replay_* u_arbiter.u_replay_gate.u_cell}]]
   if {[llength $w_capture]} {
     set_clock_uncertainty -setup [expr {35 + $::ready_reserve}] $w_capture
+    set_clock_uncertainty -hold 8 $w_capture
+  }
+}
+# OpenSTA carries a pin's uncertainty down the clock network behind that pin in place of the clock's own, and a pin given only a setup figure carries no hold uncertainty. The margins above therefore give their pins the clock's hold uncertainty too, and each clock gate's output gets the clock's own figures back, so that the margins bind only at the gates' enables and at the W-capture registers. Without these lines every register behind a gate was timed in the flow with 55 ps of setup uncertainty and none for hold: on the top built from commit 6ad1649, store_bus_data[86] read +7.67 ps of hold at FF in the flow and -0.33 ps in sign-off, and with them the flow read -0.33 ps too. Every clock gate is on clk.
+if {[info exists ::gate_setup_margin] || [info exists ::ready_reserve]} {
+  set gate_outputs [get_pins -quiet -filter "direction == output" -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *]]
+  if {[llength $gate_outputs]} {
+    set_clock_uncertainty -setup 35 $gate_outputs
+    set_clock_uncertainty -hold 8 $gate_outputs
   }
 }
 

@@ -25,7 +25,7 @@ vlu_bank-views: $(final_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(f
 # The top's file list leaves out the bank's own module, which synthesis takes as a black box from the bank's timing view. Only the bank's ports matter there, so a new view alone does not start synthesis again.
 vlu_rtl := $(filter-out rtl/vlu_bank.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 vlu_views := $(bank_views)/vlu_bank.lef $(foreach corner,$(bank_corners),$(bank_views)/vlu_bank_$(corner).lib)
-vlu_common := flow/lib/platform.tcl flow/lib/report.tcl flow/lib/blocks.tcl flow/vlu/setup.tcl flow/vlu/func.sdc flow/vlu/gate_uncertainty.tcl $(vlu_views)
+vlu_common := flow/lib/platform.tcl flow/lib/report.tcl flow/lib/blocks.tcl flow/vlu/setup.tcl flow/vlu/func.sdc $(vlu_views)
 vlu_stage = $(call run,vlu,$(1),STAGE=$(1) $(call openroad,blocks))
 
 build/vlu/synth.stamp: $(vlu_rtl) rtl/vlu_bank.sv design.json flow/lib/synth.tcl flow/lib/synth_blocks.tcl flow/vlu/setup.tcl FORCE | $(bank_views)/vlu_bank_SS.lib
