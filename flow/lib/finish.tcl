@@ -3,8 +3,9 @@ source flow/lib/platform.tcl
 source flow/lib/report.tcl
 
 # The ECO stages finish their own routed database under a stage name of their own.
+# A level whose eco stage ends in a round on the routed wires names that round's database in FINISH_SOURCE.
 if {![info exists finish_source]} {
-  set finish_source $out/5_2_eco.odb
+  set finish_source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "$out/5_2_eco.odb"}]
   set finish_stage finish
 }
 read_db $finish_source

@@ -55,12 +55,12 @@ proc long_wire_repeaters {cell min_span slew_share} {
       set worst [expr {max($worst, [get_property [sta_pin [lindex $entry 0]] slew_max])}]
     }
     if {$worst > $slew_share * $limit} {
-      dict set plan [$net getName] [list $driver $far slew $worst]
+      dict set plan [$net getName] [list $driver $far $worst]
     }
   }
   set count 0
   dict for {name entry} $plan {
-    lassign $entry driver far reason figure
+    lassign $entry driver far worst
     lassign [$driver getAvgXY] found dx dy
     set x 0.0
     set y 0.0
@@ -72,7 +72,7 @@ proc long_wire_repeaters {cell min_span slew_share} {
     set y [expr {($dy + $y / [llength $far]) / 2.0 / $dbu}]
     set pins [lmap s $far {sta_pin [lindex $s 0]}]
     insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] -buffer_name eco_repeater
-    utl::info FLW 103 "long wires: repeater at ([format %.1f $x], [format %.1f $y]) on $name for [llength $far] loads ($reason [format %.1f $figure] ps)"
+    utl::info FLW 103 "long wires: repeater at ([format %.1f $x], [format %.1f $y]) on $name for [llength $far] loads (slew [format %.1f $worst] ps)"
     incr count
   }
   return $count

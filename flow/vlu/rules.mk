@@ -72,10 +72,18 @@ build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)
 	$(call vlu_route_stage,eco)
 
-build/vlu/finish.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/names.tcl flow/lib/finish.tcl FORCE
+# ROUND ON THE ROUTED WIRES
+# The eco stage repairs on the route's extraction, where the nets that it changes have no wires, so the top's eco stage ends in a round on its own routed and extracted result: leaf drivers over the clock slew limit and cells on failing setup paths are resized, hold misses get delay cells at their pins, and only those cells' nets are routed again.
+build/vlu/eco_round.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco_round.tcl flow/lib/clock_slew.tcl flow/vlu/delay_cells.tcl flow/lib/eco_route.tcl FORCE
+	$(stamp)
+build/vlu/5_3_eco_round.odb: build/vlu/eco_round.stamp
+	$(call run,vlu,eco_round_extract,EXTRACT=5_2_eco STAGE=extract $(call openroad,blocks))
+	$(call run,vlu,eco_round,ROUND_FROM=5_2_eco ROUND_TO=5_3_eco_round ROUND_SIZING=1 STAGE=eco_round THREADS=$(route_threads) openroad -no_init -exit -threads $(route_threads) flow/lib/blocks.tcl)
+
+build/vlu/finish.stamp: build/vlu/5_3_eco_round.odb $(vlu_common) flow/lib/names.tcl flow/lib/finish.tcl FORCE
 	$(stamp)
 build/vlu/6_final.odb: build/vlu/finish.stamp
-	$(call vlu_stage,finish)
+	$(call run,vlu,finish,FINISH_SOURCE=build/vlu/5_3_eco_round.odb STAGE=finish $(call openroad,blocks))
 
 # GDS
 # KLayout streams the final DEF with the kit's layouts. The bank streams from its own GDS once that exists, and until then as the empty cell of its abstract, like the SRAMs.
@@ -100,6 +108,7 @@ vlu-cts: build/vlu/4_cts.odb
 vlu-grt: build/vlu/5_1_global_route.odb
 vlu-route: build/vlu/5_route.odb
 vlu-eco: build/vlu/5_2_eco.odb
+vlu-eco-round: build/vlu/5_3_eco_round.odb
 vlu-finish: build/vlu/6_final.odb
 vlu-gds: build/vlu/6_final.gds
 vlu: vlu-gds
@@ -117,4 +126,4 @@ vlu-image:
 vlu-clean:
 	rm -rf build/vlu
 
-.PHONY: vlu vlu_bank-snapshot vlu_bank-views $(addprefix vlu-,synth floorplan place scan cts grt route eco finish gds early early-synth image clean)
+.PHONY: vlu vlu_bank-snapshot vlu_bank-views $(addprefix vlu-,synth floorplan place scan cts grt route eco eco-round finish gds early early-synth image clean)

@@ -153,7 +153,7 @@ must fail it), and judges the constraints of both levels with
 `signoff run --early`.
 
 Other targets: `make <level>-<stage>` for the stages synth, floorplan,
-place, scan, cts, grt, route, eco, finish and gds, `make <level>-image`,
+place, scan, cts, grt, route, eco, finish and gds (the top also has `make vlu-eco-round`, the round on the eco stage's routed wires), `make <level>-image`,
 `make check-floorplan LEVEL=<level>`, `make four-state`, `make scan-shift-bank`,
 `make flat-timing`, `make vt-share`, `make clock-report`, `make ready-reserve`,
 `make netlist-bench`, `make sram-markers` (each with a `-bad` twin), `make model`, `make signoff`,
