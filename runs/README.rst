@@ -416,6 +416,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 51,148
      - 94,060
      - `top_gate_uncertainty.rst`_
+   * - top from synthesis with a round on the eco stage's routed wires and the clock-slew repair run to its largest buffer
+     - bd19ba8
+     - ``vlu``
+     - GDS, whole sign-off run
+     - -6.4 (sign-off)
+     - -6.4 (sign-off)
+     - +10.0 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 51,511
+     - 94,102
+     - `top_eco_round.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -441,3 +453,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _eco_physical_first.rst: eco_physical_first.rst
 .. _top_leaf_split.rst: top_leaf_split.rst
 .. _top_gate_uncertainty.rst: top_gate_uncertainty.rst
+.. _top_eco_round.rst: top_eco_round.rst

@@ -10,7 +10,7 @@ both load pipes, stores and fills under the ordering rules, steers the bank
 outputs onto two 256-bit result ports, joins split pairs and holds the
 AXI4-Lite register block.
 
-<img src="runs/vlu_route_gate_uncertainty.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
+<img src="runs/vlu_route_eco_round.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
 
 The routed top (`vlu`, 210.9 x 733.9 um): the eight bank partitions
 (`vlu_bank`, 138.7 x 78.3 um each) in one column, the top's logic in the
@@ -29,39 +29,41 @@ Its finish stage, run again at commit 34654e7, streamed its GDS anew, and
 `make signoff-vlu_bank` passed again on that GDS (28 checks). On a new build
 host, rebuilt from synthesis with the files of commit f3d8e98, its views came
 out the same as the committed snapshot and `make signoff-vlu_bank` passed
-(28 checks).
+(28 checks); rebuilt from synthesis again with the files of commit bd19ba8
+after the build cache was emptied, it came out the same again and passed
+again (28 checks).
 The top's figures come from `make signoff-vlu` on its build from synthesis
-with the files of commit f3d8e98 (runs/top_gate_uncertainty.rst); the best
-earlier figures, from the 6ad1649 build, are in runs/top_path_walk.rst. Figures on SRAM paths rest on the
+with the files of commit bd19ba8 (runs/top_eco_round.rst); the best
+earlier setup figure, from the 6ad1649 build, is in runs/top_path_walk.rst. Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the f3d8e98 build: 26 checks pass, DRC, LVS, IR drop, rtl, equiv, levels, crossings, gatesim and goals among them; slack (setup below) and clocks (clock slew below) miss, and electrical failed only on a pending row that its pass made stale; with the restated rows, `signoff run --only slack,clocks,electrical` reads electrical PASS, slack OPEN and clocks OPEN | runs/top_gate_uncertainty.rst (f3d8e98) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the bd19ba8 build: 27 checks pass, DRC, LVS, IR drop, electrical, rtl, equiv, levels, crossings, gatesim and goals among them; slack is open on the listed setup miss below, and clocks failed only on the clock-slew row that its pass made stale; with that row taken out, `signoff run --only slack,clocks` reads clocks PASS and slack OPEN | runs/top_eco_round.rst (bd19ba8) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Core clock, top | the same | -14.9 ps at SS on 8 endpoints, input ports into the arbiter's west-strip registers and one result-queue gate enable, listed with seven attempts and its cause; the best so far -0.7 ps on 1 endpoint (6ad1649) | runs/top_gate_uncertainty.rst (f3d8e98); runs/top_path_walk.rst (6ad1649) |
-| Hold | met at every corner, both levels | bank +9.5 ps at FF; top met at every corner in both modes (+5.0 ps recorded; was -0.3 ps at FF on the 6ad1649 build) | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_gate_uncertainty.rst (f3d8e98) |
-| Flat timing | own script, both levels' netlists and parasitics | fails on the top level's own setup miss only: -14.9 ps at SS on the same 8 endpoints; hold met at every corner in both modes (+5.0 ps at FF in shift, at `scan_out[8]`); inside the banks setup +24.0 ps and hold +9.5 ps | `make flat-timing` (f3d8e98) |
-| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (f3d8e98) |
+| Core clock, top | the same | -6.4 ps at SS on 1 endpoint, the result-queue row gate `g_buffer[0]` enable (was -14.9 ps on 8 endpoints at f3d8e98), listed with eight attempts and its cause; the best so far -0.7 ps on 1 endpoint (6ad1649) | runs/top_eco_round.rst (bd19ba8); runs/top_path_walk.rst (6ad1649) |
+| Hold | met at every corner, both levels | bank +9.5 ps at FF; top met at every corner in both modes (+10.0 ps recorded) | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_round.rst (bd19ba8) |
+| Flat timing | own script, both levels' netlists and parasitics | fails on the top level's own setup miss only: -6.4 ps at SS on the same endpoint; hold met at every corner in both modes (+9.5 ps at FF inside the banks, +10.0 ps in the top); inside the banks setup +19.0 ps | `make flat-timing` (bd19ba8) |
+| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s and 6 cycles by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (bd19ba8) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
-| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; f3d8e98) |
-| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (f3d8e98) |
-| Channels | at most 12 um | 10.02 um | `make check-floorplan` (f3d8e98) |
-| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, f3d8e98 top) |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_gate_uncertainty.rst (f3d8e98) |
-| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_gate_uncertainty.rst (f3d8e98) |
-| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (f3d8e98) |
+| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; bd19ba8) |
+| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (bd19ba8) |
+| Channels | at most 12 um | 10.02 um | `make check-floorplan` (bd19ba8) |
+| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, bd19ba8 top) |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_eco_round.rst (bd19ba8) |
+| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_round.rst (bd19ba8) |
+| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (bd19ba8) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
-| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew 61.9 ps at TT on 2 pins under the store-bus leaf (miss, listed); port-register skew passes (a passing run prints no figure); register skew 101.1 ps at SS and 89.3 ps at FF, mean insertion 678.7 ps at SS, bank clock pins 397.3 ps within 8.5 ps | sign-off and `make clock-report` (f3d8e98) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.0 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (f3d8e98) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +173.4 ps, grant +189.7 ps, W capture +196.4 ps at SS (pass) | `make ready-reserve` (f3d8e98) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` and `make scan-shift-top` (f3d8e98) |
-| Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (f3d8e98) |
-| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, f3d8e98 top) |
-| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, f3d8e98 top) |
+| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew and port-register skew pass (a passing run prints no figure); register skew 106.5 ps at SS and 93.8 ps at FF, mean insertion 674.1 ps at SS, bank clock pins 400.3 ps within 13.9 ps, axi_clk registers within 5.4 ps | sign-off and `make clock-report` (bd19ba8) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.1 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (bd19ba8) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +177.4 ps, grant +140.3 ps, W capture +223.6 ps at SS (pass) | `make ready-reserve` (bd19ba8) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` and `make scan-shift-top` (bd19ba8) |
+| Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (bd19ba8) |
+| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, bd19ba8 top) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, bd19ba8 top) |
 | ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates. With dead gates kept and the patch sized for its loads, ECO A on a copy of the fa1ebbb top adds 1,208 cells, moves or removes none, routes to 0 markers, and misses setup by 472.2 ps on the flow's extraction (was 1,504 ps); its hold round and sign-off did not finish. ECO B was not run again | runs/eco_physical_second.rst (c475c1c), runs/eco_stepping_b_third.rst (b3f6580) |
 
 ## Status
@@ -76,23 +78,25 @@ supply bars, its whole sign-off passes and `signoff run --release` passes at
 commit 04d4f01. Its placement utilization is 48.9% against the 47% setting,
 and the floorplan check passes.
 
-The top is not signed off. Two misses remain, each listed in
-signoff/pending with its cause. The flow now times its own margins as
-sign-off reads them: the functional SDC puts them on clock pins, and the
-timer had carried them down the clock network, so registers behind a clock
-gate were timed with 55 ps of setup uncertainty and none for hold in every
-stage. The eco stage also puts a repeater halfway along long nets near the
-slew limit (runs/top_gate_uncertainty.rst). The top was rebuilt from
-synthesis with these files (commit f3d8e98) on a new build host. Hold now
-passes at every corner (was -0.3 ps at FF), and so does signal slew (was
-339.6 ps at SS on 4 pins). Setup misses by 14.9 ps at SS on 8 endpoints:
-input ports into the arbiter's registers in the west strip, clocked about
-120 ps ahead of the port budgets' reference register, and one result-queue
-gate enable. The eco stage read +1.8 ps on the worst of them before its
-route and the finish -13.2 ps after it. Clock slew misses at TT on 2 pins
-under one store-bus leaf (61.9 ps against 60), whose driver the eco stage
-had already sized to its largest step. DRC, LVS, IR drop (1.58%), rtl,
-equiv, crossings and gate-level simulation pass.
+The top is not signed off. One miss remains, listed in signoff/pending with
+its cause and eight attempts. The eco stage repairs on the route's
+extraction, where the nets it changes have no wires until they are routed
+again, so the top's eco stage now ends in a round on its own routed and
+extracted result (`make vlu-eco-round`): leaf drivers over the clock slew
+limit and cells on failing setup paths are upsized, hold misses get delay
+cells at their pins, and only those cells' nets are routed again. The
+clock-slew repair also no longer stops after three sizes
+(runs/top_eco_round.rst). The top was rebuilt from synthesis with these
+files (commit bd19ba8) after the build cache was emptied. Clock slew now
+passes at TT (was 61.9 ps on 2 pins), hold passes at every corner
+(+10.0 ps), and the arbiter's input paths pass. Setup misses by 6.4 ps at SS
+on 1 endpoint (was -14.9 ps on 8), the enable of the result queue's row
+gate `g_buffer[0]`: the gate takes its clock 270 ps ahead of the port
+budgets' reference register, and its enable runs 138 um from its buffer.
+The eco stage upsized that buffer on the old wire's extraction, and the new
+route of its net came back with 10 ps more wire delay and 24 ps more slew;
+the round found no upsizing that helps. DRC, LVS, IR drop (1.58%),
+electrical, rtl, equiv, crossings and gate-level simulation pass.
 
 Stepping B is not signed off and not built. The bench of stepping B passes
 under sign-off, and ECO A's reason is recorded (a waiting half issued 151
@@ -105,16 +109,17 @@ that the patch leaves without a reader, sizes and buffers the patch's own
 cells with the rest held, and ends with a hold round on the routed ECO. On a
 copy of the fa1ebbb top, ECO A added 1,208 cells, moved and removed none,
 routed to 0 markers and missed setup by 472.2 ps on the flow's extraction
-(runs/eco_physical_second.rst). On the top built from commit f3d8e98 the
-ECO stage added 1,258 cells (the same 1,059-gate patch, 112 gates on spares)
-and moved and removed none; its route was still running when these figures
-were committed, and its hold round, finish and sign-off were not run. ECO B
-was not run again.
+(runs/eco_physical_second.rst). On the top built from commit bd19ba8 the
+ECO stage added 1,173 cells (the same 1,059-gate patch, 113 gates on
+spares) and moved and removed none; its route was still running when these
+figures were committed, and its hold round, finish and sign-off were not
+run. ECO B was not run again.
 
 `make views-a` builds the hand-off views of stepping A (LEF, Liberty per
-corner, netlists, SPEF per corner, SDCs and GDS of both levels); they were
-built from the 6ad1649 build, and have not been built from the f3d8e98
-build. Those of stepping B are not built, since stepping B is not built.
+corner, each written in a session of its own, netlists, SPEF per corner,
+SDCs and GDS of both levels); they were built from the bd19ba8 build, and
+all four view sessions ended cleanly. Those of stepping B are not built,
+since stepping B is not built.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
@@ -134,7 +139,7 @@ a clean checkout at the release commit. What stands now:
 | Level | Stepping A | Stepping B |
 |---|---|---|
 | `vlu_bank` | SIGNOFF PASS (again on its restreamed GDS at 34654e7), `--release` PASS (04d4f01) | the same bank files (the ECOs change no bank cell) |
-| `vlu` | not signed off: SIGNOFF FAIL on setup (-14.9 ps at SS on 8 endpoints) and clock slew (61.9 ps at TT on 2 pins), each listed in signoff/pending (f3d8e98) | not built: ECO A was started on the f3d8e98 top and had not finished its patch route at landing; it misses its cell goal (1,059-gate patch); ECO B was not run with the present ECO stage |
+| `vlu` | not signed off: SIGNOFF FAIL on setup (-6.4 ps at SS on 1 endpoint), listed in signoff/pending, and on the stale clock-slew row, taken out since (bd19ba8) | not built: ECO A was started on the bd19ba8 top and had not finished its patch route at landing; it misses its cell goal (1,059-gate patch); ECO B was not run with the present ECO stage |
 
 ## Building and testing
 
