@@ -181,8 +181,15 @@ wires off its nets, and the new route of the enable net came back 3.2 fF
 heavier with 10 ps more wire delay and 24 ps more slew, which also raised
 the gate's setup time by 3.6 ps. The repair gained about 12 ps on its own
 reading and the route took about 26 ps back. The round, on the new wires,
-found no upsizing that helps. Which layers the new route took was not
-measured.
+found no upsizing that helps. The two routes of the enable net, read from
+DEF written from the route stage's database and from the final one, run on
+the same layers, but the new one zigzags between them::
+
+    route stage:  M7 126.0 um, M6 19.5 um, M5 0.7 um; 30 VIA67 and 4 VIA56
+    after eco:    M7 117.8 um, M6 23.7 um, M5 8.7 um; 66 VIA67 and 24 VIA56
+
+so the extra delay lies in the vias and the M5 pieces of a route that had
+to find its way through tracks that the rest of the routed top already held.
 
 This is the eighth attempt on the setup row, and it is listed there with
 its figure and cause. The step that the reading points to is in the eco
