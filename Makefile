@@ -81,7 +81,7 @@ build/$(1)/5_route.odb: build/$(1)/route.stamp
 	$$(call run,$(1),route,$$(call openroad,route))
 
 # The ECO stage repairs on extracted wires as a level's eco_repair asks (off, light or full, in flow/LEVEL/eco.tcl), and routes only the nets that it changed.
-build/$(1)/eco.stamp: build/$(1)/5_route.odb $$($(1)_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl $$(wildcard flow/$(1)/eco.tcl) FORCE
+build/$(1)/eco.stamp: build/$(1)/5_route.odb $$($(1)_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_state.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl $$(wildcard flow/$(1)/eco.tcl) FORCE
 	$$(stamp)
 build/$(1)/5_2_eco.odb: build/$(1)/eco.stamp
 	$$(call run,$(1),extract,$$(call openroad,extract))

@@ -75,7 +75,7 @@ $(eco_dir)/$(1)/5_eco.odb: $(eco_dir)/$(1)/eco.stamp
 	$$(call run,vlu,eco_patch,SOURCE=$(eco_from_$(1))/6_final.odb PATCH=$(eco_dir)/$(1)/patch.tcl STAGE=eco_patch $$(call openroad,blocks))
 
 # Hold on the routed ECO's extracted wires: a delay cell at each failing endpoint's pin where its setup slack takes it, and the nets in front of the new cells routed again.
-$(eco_dir)/$(1)/hold.stamp: $(eco_dir)/$(1)/5_eco.odb $(vlu_common) flow/lib/extract.tcl flow/lib/eco_round.tcl flow/vlu/delay_cells.tcl flow/lib/eco_route.tcl flow/lib/names.tcl FORCE
+$(eco_dir)/$(1)/hold.stamp: $(eco_dir)/$(1)/5_eco.odb $(vlu_common) flow/lib/extract.tcl flow/lib/eco_round.tcl flow/lib/eco_state.tcl flow/vlu/delay_cells.tcl flow/lib/eco_route.tcl flow/lib/names.tcl FORCE
 	$$(stamp)
 $(eco_dir)/$(1)/5_eco_hold.odb: $(eco_dir)/$(1)/hold.stamp
 	$$(call run,vlu,eco_extract,EXTRACT=5_eco STAGE=extract $$(call openroad,blocks))

@@ -19,18 +19,9 @@ read_constraints flow/$level/func.sdc
 report_stage route_extracted
 
 # STATE BEFORE REPAIR
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
+source flow/lib/eco_state.tcl
 set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+eco_snapshot
 
 remove_fillers
 global_route -start_incremental
@@ -70,46 +61,15 @@ switch $eco_repair {
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Cells that repair left alone are locked, so that only new and resized cells move and the routed wires of the rest stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [lindex [dict get $placed [$inst getName]] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [eco_lock_unchanged]
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_unlock $locked
 check_placement -verbose
 
 # WIRES TO REDO
 # The incremental global route takes the wires off every net that repair or legalization touched, and frees their tracks in its own usage only for the wires that it destroys itself. It therefore ends before any wire is destroyed here. Nets whose pins changed or moved but which still have wires lose them afterwards, and keep their old guides.
 global_route -end_incremental -resistance_aware
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set redo [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
-  if {!$redo} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set now [list [[$inst getMaster] getName] [$inst getLocation]]
-      if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne $now} {
-        set redo 1
-        break
-      }
-    }
-  }
-  if {$redo && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr touched
-  }
-}
+set touched [eco_unroute_changed]
 utl::info FLW 70 "eco: $touched nets to route again"
 
 # DECAP AND FILL

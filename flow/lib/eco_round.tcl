@@ -26,18 +26,9 @@ source flow/vlu/delay_cells.tcl
 report_stage ${to}_start
 
 # START STATE
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
+source flow/lib/eco_state.tcl
 set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [[$inst getMaster] getName]
-}
+eco_snapshot
 remove_fillers
 global_route -start_incremental
 
@@ -49,7 +40,7 @@ if {$sizing} {
 }
 set resized 0
 foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] ne [[$inst getMaster] getName]} {
+  if {[dict exists $::eco_places [$inst getName]] && ![eco_same_master $inst]} {
     incr resized
   }
 }
@@ -85,50 +76,17 @@ utl::info FLW 94 "eco round: $cells delay cells at endpoint pins; $left hold end
 
 # LEGALIZATION
 # Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [eco_lock_unchanged]
 if {$cells + $resized > 0} {
   detailed_placement
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_unlock $locked
 check_placement -verbose
 
 # WIRES TO REDO
-# As in the eco stage, the incremental global route ends before any wire is destroyed here. A net loses its wires when its pins changed or when one of its cells is new, resized or moved.
+# As in the eco stage, the incremental global route ends before any wire is destroyed here.
 global_route -end_incremental
-set changed [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne [[$inst getMaster] getName]} {
-    dict set changed [$inst getName] 1
-  }
-}
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set redo [expr {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]}]
-  if {!$redo} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set redo 1
-        break
-      }
-    }
-  }
-  if {$redo} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
+set touched [eco_unroute_changed]
 utl::info FLW 95 "eco round: $touched nets to route"
 
 # REPORTS

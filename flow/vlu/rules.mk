@@ -66,7 +66,7 @@ vlu_route_stage = $(call run,vlu,$(1),STAGE=$(1) THREADS=$(route_threads) openro
 build/vlu/5_route.odb: build/vlu/route.stamp
 	$(call vlu_route_stage,route)
 
-build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/eco_timing.tcl flow/vlu/long_wires.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco.stamp: build/vlu/5_route.odb $(vlu_common) flow/vlu/eco.tcl flow/vlu/eco_timing.tcl flow/vlu/long_wires.tcl flow/vlu/timing_repair.tcl flow/vlu/delay_cells.tcl flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/eco_state.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 	$(call vlu_stage,extract)
@@ -74,7 +74,7 @@ build/vlu/5_2_eco.odb: build/vlu/eco.stamp
 
 # ROUND ON THE ROUTED WIRES
 # The eco stage repairs on the route's extraction, where the nets that it changes have no wires, so the top's eco stage ends in a round on its own routed and extracted result: leaf drivers over the clock slew limit and cells on failing setup paths are resized, hold misses get delay cells at their pins, and only those cells' nets are routed again.
-build/vlu/eco_round.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco_round.tcl flow/lib/clock_slew.tcl flow/vlu/delay_cells.tcl flow/lib/eco_route.tcl FORCE
+build/vlu/eco_round.stamp: build/vlu/5_2_eco.odb $(vlu_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco_round.tcl flow/lib/eco_state.tcl flow/lib/clock_slew.tcl flow/vlu/delay_cells.tcl flow/lib/eco_route.tcl FORCE
 	$(stamp)
 build/vlu/5_3_eco_round.odb: build/vlu/eco_round.stamp
 	$(call run,vlu,eco_round_extract,EXTRACT=5_2_eco STAGE=extract $(call openroad,blocks))
