@@ -96,7 +96,10 @@ budgets' reference register, and its enable runs 138 um from its buffer.
 The eco stage upsized that buffer on the old wire's extraction, and the new
 route of its net came back with 10 ps more wire delay and 24 ps more slew;
 the round found no upsizing that helps. DRC, LVS, IR drop (1.58%),
-electrical, rtl, equiv, crossings and gate-level simulation pass.
+electrical, rtl, equiv, crossings and gate-level simulation pass. Commit
+d20a757 moves the state code that the eco stage and the round each had a
+copy of into one file; a bank run of each gave the same counts as before,
+and the top has not been built with it.
 
 Stepping B is not signed off and not built. The bench of stepping B passes
 under sign-off, and ECO A's reason is recorded (a waiting half issued 151
