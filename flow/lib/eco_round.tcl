@@ -36,7 +36,11 @@ global_route -start_incremental
 if {$sizing} {
   source flow/lib/clock_slew.tcl
   repair_clock_slew TT 56.0
+  set masters [eco_masters]
   repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  # As in the eco stage, a cell upsized for setup keeps its old master where one of its nets spans more than 100 um, since that net would lose the route that the repair timed.
+  set restored [eco_restore_long_nets 100 $masters]
+  utl::info FLW 106 "eco round: [llength $restored] cells resized on nets over 100 um take their old masters back: $restored"
 }
 set resized 0
 foreach inst [$block getInsts] {

@@ -68,3 +68,59 @@ proc eco_unroute_changed {} {
   }
   return $touched
 }
+
+# RESIZED CELLS ON LONG NETS
+# A repair on routed wires times a resized cell with the wires that its nets had, but the resized cell's nets lose those wires and are routed again, and a long net's new route need not be what was timed. On the top built from commit bd19ba8 the eco stage's setup repair made one change of size: rebuffer39027 (BUFx10 to BUFx12f), which drives the 138.6 um enable of the result queue's g_buffer[0] row gate, timed on the old wire (-12.8 to -0.8 ps in flow terms). Its new route ran on the same layers with 66 VIA67 and 24 VIA56 where the old one had 30 and 4, and the enable read -26.8 ps in flow terms. Each cell that a timing repair resized therefore takes the master that it had before the repair back when one of its nets spans more than span um between its pins (2,885 of the top's nets at that build spanned more than 100 um). Returns the names of those cells.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# The master of each cell, taken before a repair, for eco_restore_long_nets.
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc eco_restore_long_nets {span masters} {
+  set block [ord::get_db_block]
+  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
+  set restored {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set longest 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        set longest [expr {max($longest, [net_span $net])}]
+      }
+    }
+    if {$longest > $limit} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+      lappend restored $name
+    }
+  }
+  return $restored
+}
