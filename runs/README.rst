@@ -428,6 +428,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 51,511
      - 94,102
      - `top_eco_round.rst`_
+   * - top from its eco stage with resized cells on nets over 100 um given their old masters back
+     - ac9f3f6
+     - ``vlu``
+     - GDS, whole sign-off run
+     - +6.2 (sign-off)
+     - 0 (sign-off)
+     - +9.8 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS
+     - 51,513
+     - 94,102
+     - `top_eco_long_nets.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -454,3 +466,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_leaf_split.rst: top_leaf_split.rst
 .. _top_gate_uncertainty.rst: top_gate_uncertainty.rst
 .. _top_eco_round.rst: top_eco_round.rst
+.. _top_eco_long_nets.rst: top_eco_long_nets.rst

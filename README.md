@@ -10,7 +10,7 @@ both load pipes, stores and fills under the ordering rules, steers the bank
 outputs onto two 256-bit result ports, joins split pairs and holds the
 AXI4-Lite register block.
 
-<img src="runs/vlu_route_eco_round.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
+<img src="runs/vlu_route_long_nets.png" alt="Routed top: eight banks in one column between the west and east strips" width="200">
 
 The routed top (`vlu`, 210.9 x 733.9 um): the eight bank partitions
 (`vlu_bank`, 138.7 x 78.3 um each) in one column, the top's logic in the
@@ -18,7 +18,7 @@ strips beside them and in the band above, its M7 wires over the banks.
 
 ## Targets and results
 
-Stepping A: the bank is signed off, the top is not. Every figure names the
+Stepping A: both levels are signed off. Every figure names the
 run record and the commit of the committed files that produced it. The bank
 was rebuilt from synthesis with the flow of commit 31979ed and judged by
 `make signoff-vlu_bank` and `signoff run --release` at commit 04d4f01
@@ -32,38 +32,39 @@ out the same as the committed snapshot and `make signoff-vlu_bank` passed
 (28 checks); rebuilt from synthesis again with the files of commit bd19ba8
 after the build cache was emptied, it came out the same again and passed
 again (28 checks).
-The top's figures come from `make signoff-vlu` on its build from synthesis
-with the files of commit bd19ba8 (runs/top_eco_round.rst); the best
-earlier setup figure, from the 6ad1649 build, is in runs/top_path_walk.rst. Figures on SRAM paths rest on the
+The top's figures come from `make signoff-vlu` on its build with the files
+of commit ac9f3f6: the stages up to the route are those of its build from
+synthesis with the files of commit bd19ba8 (runs/top_eco_round.rst), and the
+eco stage and all after it ran again with ac9f3f6 (runs/top_eco_long_nets.rst). Figures on SRAM paths rest on the
 macro's typical-only view and are estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on the bd19ba8 build: 27 checks pass, DRC, LVS, IR drop, electrical, rtl, equiv, levels, crossings, gatesim and goals among them; slack is open on the listed setup miss below, and clocks failed only on the clock-slew row that its pass made stale; with that row taken out, `signoff run --only slack,clocks` reads clocks PASS and slack OPEN | runs/top_eco_round.rst (bd19ba8) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks) | runs/top_eco_long_nets.rst (ac9f3f6) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Core clock, top | the same | -6.4 ps at SS on 1 endpoint, the result-queue row gate `g_buffer[0]` enable (was -14.9 ps on 8 endpoints at f3d8e98), listed with eight attempts and its cause; the best so far -0.7 ps on 1 endpoint (6ad1649) | runs/top_eco_round.rst (bd19ba8); runs/top_path_walk.rst (6ad1649) |
-| Hold | met at every corner, both levels | bank +9.5 ps at FF; top met at every corner in both modes (+10.0 ps recorded) | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_round.rst (bd19ba8) |
-| Flat timing | own script, both levels' netlists and parasitics | fails on the top level's own setup miss only: -6.4 ps at SS on the same endpoint; hold met at every corner in both modes (+9.5 ps at FF inside the banks, +10.0 ps in the top); inside the banks setup +19.0 ps | `make flat-timing` (bd19ba8) |
-| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s and 6 cycles by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (bd19ba8) |
+| Core clock, top | the same | +6.2 ps at SS (`st_set[3]` into `u_arbiter.issue0_after_store[0]`); the result-queue row gate `g_buffer[0]` enable +10.6 ps (was -6.4 ps at bd19ba8) | runs/top_eco_long_nets.rst (ac9f3f6) |
+| Hold | met at every corner, both levels | bank +9.5 ps at FF; top met at every corner in both modes (+9.8 ps recorded) | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_long_nets.rst (ac9f3f6) |
+| Flat timing | own script, both levels' netlists and parasitics | pass: setup +6.2 ps at SS (+19.0 ps inside the banks); hold +9.5 ps at FF inside the banks, +9.8 ps in the top | `make flat-timing` (ac9f3f6) |
+| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s and 6 cycles by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (ac9f3f6) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
 | Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; bd19ba8) |
-| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (bd19ba8) |
-| Channels | at most 12 um | 10.02 um | `make check-floorplan` (bd19ba8) |
-| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, bd19ba8 top) |
-| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_eco_round.rst (bd19ba8) |
-| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_round.rst (bd19ba8) |
-| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (bd19ba8) |
+| Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (ac9f3f6) |
+| Channels | at most 12 um | 10.02 um | `make check-floorplan` (ac9f3f6) |
+| Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, ac9f3f6 top) |
+| Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_eco_long_nets.rst (ac9f3f6) |
+| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_long_nets.rst (ac9f3f6) |
+| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (ac9f3f6) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
-| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew and port-register skew pass (a passing run prints no figure); register skew 106.5 ps at SS and 93.8 ps at FF, mean insertion 674.1 ps at SS, bank clock pins 400.3 ps within 13.9 ps, axi_clk registers within 5.4 ps | sign-off and `make clock-report` (bd19ba8) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.1 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (bd19ba8) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +177.4 ps, grant +140.3 ps, W capture +223.6 ps at SS (pass) | `make ready-reserve` (bd19ba8) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` and `make scan-shift-top` (bd19ba8) |
-| Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (bd19ba8) |
-| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, bd19ba8 top) |
-| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, bd19ba8 top) |
+| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew and port-register skew pass (a passing run prints no figure); register skew 107.4 ps at SS and 94.3 ps at FF, mean insertion 674.1 ps at SS, bank clock pins 400.4 ps within 13.9 ps, axi_clk registers within 5.4 ps | sign-off and `make clock-report` (ac9f3f6) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.1 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (ac9f3f6) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +172.8 ps, grant +140.3 ps, W capture +223.4 ps at SS (pass) | `make ready-reserve` (ac9f3f6) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` and `make scan-shift-top` (ac9f3f6) |
+| Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (ac9f3f6) |
+| Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, ac9f3f6 top) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, ac9f3f6 top) |
 | ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates. With dead gates kept and the patch sized for its loads, ECO A on a copy of the fa1ebbb top adds 1,208 cells, moves or removes none, routes to 0 markers, and misses setup by 472.2 ps on the flow's extraction (was 1,504 ps); its hold round and sign-off did not finish. ECO B was not run again | runs/eco_physical_second.rst (c475c1c), runs/eco_stepping_b_third.rst (b3f6580) |
 
 ## Status
@@ -78,28 +79,19 @@ supply bars, its whole sign-off passes and `signoff run --release` passes at
 commit 04d4f01. Its placement utilization is 48.9% against the 47% setting,
 and the floorplan check passes.
 
-The top is not signed off. One miss remains, listed in signoff/pending with
-its cause and eight attempts. The eco stage repairs on the route's
-extraction, where the nets it changes have no wires until they are routed
-again, so the top's eco stage now ends in a round on its own routed and
-extracted result (`make vlu-eco-round`): leaf drivers over the clock slew
-limit and cells on failing setup paths are upsized, hold misses get delay
-cells at their pins, and only those cells' nets are routed again. The
-clock-slew repair also no longer stops after three sizes
-(runs/top_eco_round.rst). The top was rebuilt from synthesis with these
-files (commit bd19ba8) after the build cache was emptied. Clock slew now
-passes at TT (was 61.9 ps on 2 pins), hold passes at every corner
-(+10.0 ps), and the arbiter's input paths pass. Setup misses by 6.4 ps at SS
-on 1 endpoint (was -14.9 ps on 8), the enable of the result queue's row
-gate `g_buffer[0]`: the gate takes its clock 270 ps ahead of the port
-budgets' reference register, and its enable runs 138 um from its buffer.
-The eco stage upsized that buffer on the old wire's extraction, and the new
-route of its net came back with 10 ps more wire delay and 24 ps more slew;
-the round found no upsizing that helps. DRC, LVS, IR drop (1.58%),
-electrical, rtl, equiv, crossings and gate-level simulation pass. Commit
-d20a757 moves the state code that the eco stage and the round each had a
-copy of into one file; a bank run of each gave the same counts as before,
-and the top has not been built with it.
+The top is signed off: `make signoff-vlu` reads SIGNOFF PASS (29 checks) on
+its build with the files of commit ac9f3f6, and every own check that was run
+on that build passes (runs/top_eco_long_nets.rst). The last miss, 6.4 ps of
+setup at the enable of the result queue's row gate `g_buffer[0]` on the
+bd19ba8 build, came from the eco stage: its setup repair upsized the
+enable's buffer, timed on the old wire's extraction, and the resized cell's
+net lost its wires and came back from the new route with 10 ps more wire
+delay (runs/top_eco_round.rst). A cell that the eco stage or its round
+resizes for setup now takes its old master back where one of its nets spans
+more than 100 um, so that net keeps its route. Rebuilt from the eco stage on,
+the enable net keeps the route stage's wire, setup is +6.2 ps at SS (the
+enable +10.6 ps) and hold +9.8 ps. The top's stages up to the route are
+those of its build from synthesis with the files of commit bd19ba8.
 
 Stepping B is not signed off and not built. The bench of stepping B passes
 under sign-off, and ECO A's reason is recorded (a waiting half issued 151
@@ -120,7 +112,7 @@ run. ECO B was not run again.
 
 `make views-a` builds the hand-off views of stepping A (LEF, Liberty per
 corner, each written in a session of its own, netlists, SPEF per corner,
-SDCs and GDS of both levels); they were built from the bd19ba8 build, and
+SDCs and GDS of both levels); they were built from the ac9f3f6 build, and
 all four view sessions ended cleanly. Those of stepping B are not built,
 since stepping B is not built.
 
