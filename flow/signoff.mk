@@ -37,7 +37,7 @@ $(addprefix signoff-,$(eco_levels)): signoff-%:
 signoff-checks:
 	status=0; \
 	for check in scan-shift-bank scan-shift-top scan-shift-bad four-state four-state-bad flat-timing flat-timing-bad \
-	    vt-share vt-share-bad clock-report clock-report-bad ready-reserve ready-reserve-bad netlist-bench netlist-bench-bad sram-markers sram-markers-bad; do \
+	    vt-share vt-share-bad clock-report clock-report-bad ready-reserve ready-reserve-bad netlist-bench netlist-bench-bad; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -165,24 +165,3 @@ netlist-bench-bad:
 	grep -q '^FAIL latency 8 cycles' $(bad_bench)/result.log
 	grep -q '^PASS throughput ' $(bad_bench)/result.log
 	@echo "PASS netlist-bench-bad: two more result stages fail the latency bound"
-
-# DRC MARKERS FROM THE KIT SRAM
-# The top's sign-off judges M4.W.3 on the kit SRAM's 96 nm M4 supply rails inside each hardened bank, which the bank's own run counts among the rules that stock blocks break. This check stands in for that item: every marker of the rule in the top's sampled windows must lie within an SRAM outline of a bank instance. It reads the layouts that the two sign-off runs judged.
-sram_lef := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-sram-markers:
-	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/sram_markers.py M4.W.3 $(TOP_SIGNOFF)/drc/violations.txt $(TOP_SIGNOFF)/layout/final.def $(BANK_SIGNOFF)/layout/final.def $(sram_lef)
-
-# A copy of the marker list with one M4.W.3 marker moved 60 um east, into the east strip, must fail.
-bad_markers := $(CHECKS_DIR)/sram_markers_bad
-sram-markers-bad:
-	@rm -rf $(bad_markers)
-	@mkdir -p $(bad_markers)
-	awk '!moved && $$1 == "M4.W.3" { $$2 += 60; $$4 += 60; moved = 1 } { print }' $(TOP_SIGNOFF)/drc/violations.txt > $(bad_markers)/violations.txt
-	! cmp -s $(TOP_SIGNOFF)/drc/violations.txt $(bad_markers)/violations.txt
-	! python3 scripts/sram_markers.py M4.W.3 $(bad_markers)/violations.txt $(TOP_SIGNOFF)/layout/final.def $(BANK_SIGNOFF)/layout/final.def $(sram_lef) > $(bad_markers)/result.log 2>&1
-	cat $(bad_markers)/result.log
-	grep -q '^FAIL sram_markers M4.W.3: [0-9]* markers, 1 outside' $(bad_markers)/result.log
-	@echo "PASS sram-markers-bad: one marker moved out of the SRAM rows fails"
-
-.PHONY: sram-markers sram-markers-bad

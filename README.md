@@ -156,7 +156,7 @@ Other targets: `make <level>-<stage>` for the stages synth, floorplan,
 place, scan, cts, grt, route, eco, finish and gds (the top also has `make vlu-eco-round`, the round on the eco stage's routed wires), `make <level>-image`,
 `make check-floorplan LEVEL=<level>`, `make four-state`, `make scan-shift-bank`,
 `make flat-timing`, `make vt-share`, `make clock-report`, `make ready-reserve`,
-`make netlist-bench`, `make sram-markers` (each with a `-bad` twin), `make model`, `make signoff`,
+`make netlist-bench` (each with a `-bad` twin), `make model`, `make signoff`,
 `make vlu_bank-views` (the routed bank's views, which the top's sign-off reads), `make vlu_bank-snapshot` (copies them into flow/vlu/bank_views, which the top is built against)
 and `make views` (the hand-off views of both steppings; `make views-a` for stepping A alone).
 `build/` is where every result goes; it may be a link to a cache folder.
