@@ -265,13 +265,35 @@ foreach gate $patch_gates site $gate_sites {
 }
 
 # RECONNECTED ENDPOINTS
+# An output port that stepping A drives through its port buffer keeps that buffer: the patch net drives the buffer's input. The ECO of commit ac9f3f6 moved the ports req0_ready and req1_ready onto the patch nets themselves, which took the port buffers out of the path and left each old buffer, kept in place as a dead gate, driving the net that bears the port's name; in the written netlist that net is the port, so the port had two drivers, and sign-off failed structure (drivers), electrical (port_buffers) and equiv on it.
+proc port_buffer_input {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    return NULL
+  }
+  set driver [lindex [$net getITerms] 0]
+  set master [[$driver getInst] getMaster]
+  if {![$driver isOutputSignal] || ![string match BUF* [$master getName]]} {
+    return NULL
+  }
+  return [[$driver getInst] findITerm A]
+}
 set cut_nets {}
+set port_buffers_kept 0
 foreach point $patch_points {
   lassign $point inst_name pin name
   if {$inst_name eq ""} {
     set bterm [$block findBTerm $pin]
-    lappend cut_nets [$bterm getNet]
-    $bterm connect [patch_net $name]
+    set input [port_buffer_input $bterm]
+    if {$input ne "NULL"} {
+      lappend cut_nets [$input getNet]
+      $input disconnect
+      $input connect [patch_net $name]
+      incr port_buffers_kept
+    } else {
+      lappend cut_nets [$bterm getNet]
+      $bterm connect [patch_net $name]
+    }
     continue
   }
   set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -279,6 +301,8 @@ foreach point $patch_points {
   $iterm disconnect
   $iterm connect [patch_net $name]
 }
+
+utl::info FLW 107 "eco: $port_buffers_kept output ports keep their port buffers, whose inputs take the patch nets"
 
 # DEAD GATES
 # Gates whose outputs no longer reach anything stay where they are, with their inputs on their routed nets, since stepping A's frozen placement counts a removed cell as a change and a dead gate left in place changes no wire. They are counted, back from the cut drivers and the nets that lost readers; a gate is dead once every reader of its outputs is dead.
