@@ -428,6 +428,18 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 51,511
      - 94,102
      - `top_eco_round.rst`_
+   * - ECO A through make on the signed-off top of the ac9f3f6 build, with its hold round
+     - 7613944
+     - ``vlu`` (ECO A)
+     - GDS, whole sign-off run
+     - -211.7 (sign-off)
+     - n/a
+     - +2.9 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass; SIGNOFF FAIL
+     - 52,880 (1,367 added)
+     - n/a
+     - `eco_physical_third.rst`_
    * - top from its eco stage with resized cells on nets over 100 um given their old masters back
      - ac9f3f6
      - ``vlu``
@@ -467,3 +479,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_gate_uncertainty.rst: top_gate_uncertainty.rst
 .. _top_eco_round.rst: top_eco_round.rst
 .. _top_eco_long_nets.rst: top_eco_long_nets.rst
+.. _eco_physical_third.rst: eco_physical_third.rst

@@ -32,3 +32,21 @@ vlu_bank,setup_slack_ns,0.126043
 vlu_bank,synth_cells,12709
 vlu_bank,timed_endpoints,17212
 vlu_bank,wire_length_um,197224
+vlu_eco_a,bench_load_gbps,54.4
+vlu_eco_a,bench_load_latency_cycles,6
+vlu_eco_a,bench_workload_from_ns,763.8
+vlu_eco_a,bench_workload_to_ns,2175
+vlu_eco_a,cell_area_um2,6942.86
+vlu_eco_a,core_area_um2,152753
+vlu_eco_a,die_area_um2,154789
+vlu_eco_a,eco_cells_added_or_moved,1367
+vlu_eco_a,excepted_endpoints,26
+vlu_eco_a,exceptions,7
+vlu_eco_a,hold_slack_ns,0.00292
+vlu_eco_a,max_delays_ns,1.176
+vlu_eco_a,period_ns,1.176
+vlu_eco_a,power_mw,222.41
+vlu_eco_a,setup_slack_ns,-0.211735
+vlu_eco_a,synth_cells,24318
+vlu_eco_a,timed_endpoints,49917
+vlu_eco_a,wire_length_um,1.22249e+06

@@ -31,7 +31,10 @@ host, rebuilt from synthesis with the files of commit f3d8e98, its views came
 out the same as the committed snapshot and `make signoff-vlu_bank` passed
 (28 checks); rebuilt from synthesis again with the files of commit bd19ba8
 after the build cache was emptied, it came out the same again and passed
-again (28 checks).
+again (28 checks). With the files of commit ac9f3f6 its eco stage ran again
+and wrote the same database, so its later stages did not run again;
+`make signoff-vlu_bank` passed again (28 checks) and
+`signoff run --release` passed (29 checks).
 The top's figures come from `make signoff-vlu` on its build with the files
 of commit ac9f3f6: the stages up to the route are those of its build from
 synthesis with the files of commit bd19ba8 (runs/top_eco_round.rst), and the
@@ -41,7 +44,7 @@ macro's typical-only view and are estimates.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks) | runs/top_eco_long_nets.rst (ac9f3f6) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks), and `signoff run --release` passes (30 checks) | runs/top_eco_long_nets.rst (ac9f3f6) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
 | Core clock, top | the same | +6.2 ps at SS (`st_set[3]` into `u_arbiter.issue0_after_store[0]`); the result-queue row gate `g_buffer[0]` enable +10.6 ps (was -6.4 ps at bd19ba8) | runs/top_eco_long_nets.rst (ac9f3f6) |
 | Hold | met at every corner, both levels | bank +9.5 ps at FF; top met at every corner in both modes (+9.8 ps recorded) | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_long_nets.rst (ac9f3f6) |
@@ -65,7 +68,7 @@ macro's typical-only view and are estimates.
 | Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (ac9f3f6) |
 | Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, ac9f3f6 top) |
 | Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, ac9f3f6 top) |
-| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A's proven patch has 1,059 gates. With dead gates kept and the patch sized for its loads, ECO A on a copy of the fa1ebbb top adds 1,208 cells, moves or removes none, routes to 0 markers, and misses setup by 472.2 ps on the flow's extraction (was 1,504 ps); its hold round and sign-off did not finish. ECO B was not run again | runs/eco_physical_second.rst (c475c1c), runs/eco_stepping_b_third.rst (b3f6580) |
+| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A on the signed-off ac9f3f6 top: SIGNOFF FAIL; 1,367 cells added (1,059-gate patch), none moved; setup -211.7 ps at SS on 63 endpoints; slew 388.4 ps on patch gate inputs; structure, equiv and rtl failed, the first two on the port buffers that the patch bypassed, which commit 2204239 keeps (structure and equiv then pass on the placed patch; rtl still fails, cause not traced). ECO B not run | runs/eco_physical_third.rst (7613944, 2204239) |
 
 ## Status
 
@@ -99,16 +102,20 @@ cycles late against a stream of 256-bit loads, bound 1). Three patch tools
 have been tried for ECO A, and the smallest proven patch has 1,059 gates:
 synthesis folded the changed arbiter signals into the gates behind them, so
 for 106 endpoints the new function needs more than 24 existing nets
-(runs/eco_stepping_b_third.rst). The physical ECO stage now keeps the gates
-that the patch leaves without a reader, sizes and buffers the patch's own
-cells with the rest held, and ends with a hold round on the routed ECO. On a
-copy of the fa1ebbb top, ECO A added 1,208 cells, moved and removed none,
-routed to 0 markers and missed setup by 472.2 ps on the flow's extraction
-(runs/eco_physical_second.rst). On the top built from commit bd19ba8 the
-ECO stage added 1,173 cells (the same 1,059-gate patch, 113 gates on
-spares) and moved and removed none; its route was still running when these
-figures were committed, and its hold round, finish and sign-off were not
-run. ECO B was not run again.
+(runs/eco_stepping_b_third.rst). ECO A ran through make on the signed-off
+top (ac9f3f6 build) and was judged for the first time with the present ECO
+stage (runs/eco_physical_third.rst): its patch route and its hold round
+each reached 0 markers in one session, it added 1,367 cells and moved none,
+and sign-off failed. Setup misses by 211.7 ps at SS on 63 endpoints and slew
+by up to 68 ps at inputs of the patch's own gates; structure, equivalence
+and the RTL check failed, the first two because the patch had taken the
+ports `req0_ready` and `req1_ready` off their port buffers, which still
+drove nets of the ports' names. Commit 2204239 keeps those buffers in the
+path; on the placed patch, structure and equivalence then pass, and the
+RTL check still fails (4 outputs, 1,860 registers, 165 RTL registers
+without a partner), for a reason not traced. ECO A with that commit was
+routing when these figures were committed. ECO B was started on the failing
+ECO A and stopped; it was not run.
 
 `make views-a` builds the hand-off views of stepping A (LEF, Liberty per
 corner, each written in a session of its own, netlists, SPEF per corner,
@@ -129,12 +136,14 @@ locked, and the specification gives the measured sizes.
 
 Release 1.0 has not been made. The release requires both steppings signed
 off or every miss listed with its figure and cause, then `make signoff` from
-a clean checkout at the release commit. What stands now:
+a clean checkout at the release commit. Stepping A passes sign-off and the
+release bars at both levels; stepping B is not built, and `make signoff`
+from a clean checkout was not run. What stands now:
 
 | Level | Stepping A | Stepping B |
 |---|---|---|
-| `vlu_bank` | SIGNOFF PASS (again on its restreamed GDS at 34654e7), `--release` PASS (04d4f01) | the same bank files (the ECOs change no bank cell) |
-| `vlu` | not signed off: SIGNOFF FAIL on setup (-6.4 ps at SS on 1 endpoint), listed in signoff/pending, and on the stale clock-slew row, taken out since (bd19ba8) | not built: ECO A was started on the bd19ba8 top and had not finished its patch route at landing; it misses its cell goal (1,059-gate patch); ECO B was not run with the present ECO stage |
+| `vlu_bank` | SIGNOFF PASS and `--release` PASS (29 checks), both again with the files of commit ac9f3f6 | the same bank files (the ECOs change no bank cell) |
+| `vlu` | SIGNOFF PASS (29 checks) and `--release` PASS (30 checks) on the ac9f3f6 build | not built: ECO A fails sign-off (runs/eco_physical_third.rst) and misses its cell goal (1,059-gate patch); ECO B was not run with the present ECO stage |
 
 ## Building and testing
 
