@@ -53,7 +53,7 @@ macro's typical-only view and are estimates.
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
-| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; bd19ba8) |
+| Die area goals | bank at most 10,863 um2, top at most 154,789 um2 | bank 10,862 um2; top 154,789 um2 (both pass) | signoff goals (04d4f01; ac9f3f6) |
 | Block aspect | about 3.5:1, one bank deep | 3.48:1 (die 210.92 x 733.86 um) | `make check-floorplan` (ac9f3f6) |
 | Channels | at most 12 um | 10.02 um | `make check-floorplan` (ac9f3f6) |
 | Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, ac9f3f6 top) |
