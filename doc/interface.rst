@@ -310,9 +310,11 @@ so the sender needs distinct ids for outstanding loads only to tell their
 results apart.
 
 A result transfer happens at an edge at which ``res_ready`` is high and the
-port's valid is high. While ``res_ready`` is low, both result ports hold their
-valid and all other result outputs stable. Both halves of a 512-bit load are
-valid in the same cycle and leave in the same transfer.
+port's valid is high. Once a result valid is high, both result ports hold
+their valid and all other result outputs until an edge at which
+``res_ready`` is high. A valid may rise while ``res_ready`` is low. Both
+halves of a 512-bit load are valid in the same cycle and leave in the same
+transfer.
 
 
 Addresses and data
@@ -380,10 +382,10 @@ Latency and throughput
 ----------------------
 
 Traffic is conflict-free when the requests of each cycle need no bank twice
-with a different row or rotation, no store or fill is presented,
-``res_ready`` is high, and port 1 presents no load while port 0 presents a
-512-bit load (that load uses both pipes). Bank mapping is given in the
-specification, section Address mapping.
+with a different row or rotation, no store or fill is presented and no store
+buffer holds a store, ``res_ready`` is high, and port 1 presents no load while
+port 0 presents a 512-bit load (that load uses both pipes). Bank mapping is
+given in the specification, section Address mapping.
 
 * Latency: a conflict-free request accepted at edge E0 has its result valid
   after edge E6 and leaves at E7. The latency figure is 6 cycles, against the
@@ -507,15 +509,17 @@ go first.
 Back-pressure
 ~~~~~~~~~~~~~
 
-With ``res_ready`` low, the result outputs hold and no result is lost. The
-unit holds eight result rows, and a load issues only while a row is free.
-The loads that issue in one cycle share one row (two 256-bit loads, or one
-512-bit load), and a half replayed from W uses the row of its pair. So with
-``res_ready`` held low the unit accepts at most eight cycles' worth of loads
-beyond those that fill the request registers. When all rows are taken, loads stay in their issue registers and the request
-readies go low. Stores and fills are still accepted and written as long as no
-waiting load that is older needs their half-line. When ``res_ready`` rises, a
-row leaves at each edge at which it is high.
+With ``res_ready`` low, a result that is shown holds and no result is lost.
+The unit holds eight result rows, and a load issues only while a row is free.
+A row that leaves at an edge is free for the loads of the cycle that begins at
+that edge. The loads that issue in one cycle share one row (two 256-bit loads,
+or one 512-bit load), and a half replayed from W uses the row of its pair. So
+with ``res_ready`` held low the unit accepts at most eight cycles' worth of
+loads beyond those that fill the request registers. When all rows are taken,
+loads stay in their issue registers and the request readies go low. Stores and
+fills are still accepted and written as long as no waiting load that is older
+needs their half-line. When ``res_ready`` rises, a row leaves at each edge at
+which it is high.
 
 Chicken bits in traffic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,9 +531,9 @@ one. No value of CTRL and no change of it at any time alters the data, id or
 fault of a result, or loses or repeats a result. Only the cycles in which
 loads issue change.
 
-* ``no_combine`` makes the loads of two ports that need one bank with equal
-  row and rotation issue in different cycles. The halves of a 512-bit load
-  still share.
+* ``no_combine`` makes two loads on different pipes, a W included, that need
+  one bank with equal row and rotation issue in different cycles. The halves
+  of a 512-bit load still share.
 * ``single_issue`` lets at most one request (a 256-bit load, a 512-bit load
   or W) issue per cycle, port 0 first. A stream on port 0 then starves
   port 1.
@@ -578,9 +582,10 @@ AXI reset
   cycles after CTRL takes it, as after a write.
 * The core domain keeps running. Loads, stores, fills, results and counters
   are not affected.
-* The port accepts accesses from two ``axi_clk`` edges
-  after the first edge that samples ``axi_rst_n`` high. An access presented in
-  that cycle completes normally.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1 in the
+  ``axi_clk`` cycle that ends at the second edge after the first edge that
+  samples ``axi_rst_n`` high, and an access presented in that cycle is taken
+  at that edge.
 
 
 Registers
@@ -622,12 +627,14 @@ read only after the previous response has been taken.
      - RO
      - 0
      - Cycles in which at least one candidate half lost a bank or was
-       blocked by an older store or fill.
+       blocked by an older store or fill. A W blocked by an older store or
+       fill counts too.
    * - 0x018
      - STORES
      - RO
      - 0
-     - Stores written into a store buffer.
+     - Stores sent to a store buffer, counted in the cycle in which they
+       leave the store input.
    * - 0x01C
      - FILLS
      - RO
@@ -636,7 +643,8 @@ read only after the previous response has been taken.
 
 Other addresses read 0 and ignore writes. A load held back by the lack
 of a result row, by ``single_issue``, by a W that takes its pipe, or by a
-512-bit load that takes pipe 1 does not count as a conflict.
+512-bit load that takes pipe 1 does not count as a conflict. This holds also
+when an older store or fill blocks the load at the same time.
 
 CTRL:
 
@@ -651,7 +659,8 @@ CTRL:
    * - 0
      - ``no_combine``
      - 0
-     - Loads of the two ports never share a bank read.
+     - The two pipes never share a bank read, except the two halves
+       of one 512-bit load.
    * - 1
      - ``single_issue``
      - 0
@@ -675,8 +684,9 @@ Stepping B
 
 Stepping B adds ECO A and ECO B. Everything above holds, with these changes:
 
-* W wins each bank conflict against a new request, so the starvation
-  described under Split pairs no longer occurs. A new load that loses a bank
+* W wins each bank conflict against a new request, so a stream of new loads
+  no longer starves W or a port-1 load behind it. A stream of 512-bit loads
+  on port 0 still keeps a port-1 load waiting. A new load that loses a bank
   to W counts as a conflict. With ``single_issue`` set, W also issues ahead
   of a new load on port 0.
 * CTRL bit 3 becomes ``serial_halves`` (RW, reset 0), and the reserved bits

@@ -265,10 +265,11 @@ The arbiter applies these rules in order in each cycle:
 3. A forced commit is granted at bank b, if rules 1 and 2 left it free, when
    the occupancy of b is above 0 and one of these holds: ST holds a store for
    b and b is full, FL waits for b, or the ``drain_stores`` bit is set.
-4. Loads. A pending half is blocked, and counts as losing, when ST holds a
-   store that is older than the load (``st_older``) to one of its half-lines,
-   or FL holds such a fill (``fl_older``). A half is granted only when it wins
-   all the banks it needs. Pipe candidates are chosen as follows.
+4. Loads. A pending half is blocked, and counts as losing while a result row
+   is free, when ST holds a store that is older than the load (``st_older``)
+   to one of its half-lines, or FL holds such a fill (``fl_older``). A half is
+   granted only when it wins all the banks it needs. Pipe candidates are
+   chosen as follows.
 
    * When W is valid and not blocked, it is the candidate of its pipe. A
      blocked W gives up its pipe's slot for that cycle.
@@ -301,8 +302,9 @@ The arbiter applies these rules in order in each cycle:
    store's half-line, and FL holds no fill for b that is older than the store.
    An entry freed by a commit counts as free from the cycle after its RMW
    write. Sending a store uses no bank slot.
-7. ``reqP_ready`` is high when issue register P is empty or issues fully in
-   this cycle. ``st_ready`` is high when ST is empty or is sent in this cycle,
+7. ``reqP_ready`` is high when issue register P is empty or its load leaves it
+   in this cycle (a 512-bit load leaves when one half issues and the other
+   moves to W). ``st_ready`` is high when ST is empty or is sent in this cycle,
    and ``fill_ready`` when FL is empty or is granted in this cycle. All are low
    while the core is in reset. No ready depends on a valid input.
 
@@ -338,7 +340,8 @@ the bank for two cycles. In cycle c the row of the oldest entry is read. In c
 + 1 the read data is merged with the enabled bytes of the entry and written
 back to the same row, and the entry is freed at the end of c + 1. A load in A
 in cycle c - 1 that selected the entry takes its bytes in c, while the entry
-is still valid. The top counts the entry as free from c + 2.
+is still valid. The top counts the entry as free from the second cycle after
+it grants the commit.
 
 The read data of a macro is valid only in the cycle after a read with chip
 enable set, and the bank uses it only then.
