@@ -697,9 +697,19 @@ Stepping B adds ECO A and ECO B. Everything above holds, with these changes:
   in one transfer with the data of the load's edge, and no new load issues on
   pipe 0 in the upper half's cycle. Without conflict, the result of such a
   load is valid after E7, which is a latency of 7 cycles.
-* The lower half issues first only when it can issue by itself. Until then
-  the whole load waits, and a load on port 1 is not held behind it while
-  the lower half waits for an older store or fill. An upper half that had to
-  wait for such a store or fill issues like any other half in W once it has
-  gone. A fill to one of the upper half's banks may wait one cycle longer.
-  The held upper half counts no conflict in the lower half's cycle.
+* The lower half issues first only when it can issue by itself, and not in
+  a cycle in which a forced commit or a fill is granted on one of the upper
+  half's banks. Until then the whole load waits, and a load on port 1 is not
+  held behind it while the lower half waits for an older store or fill. An
+  upper half that had to wait for such a store or fill issues like any other
+  half in W once it has gone. The held upper half counts no conflict in the
+  lower half's cycle, and a cycle in which the lower half gives way counts
+  one.
+* In the cycle after the lower half issues, no forced commit and no fill
+  starts on the upper half's banks. A commit that a store waiting for a full
+  buffer, a waiting fill or ``drain_stores`` forces there, and a fill there,
+  each start at most one cycle later than they would with ``serial_halves``
+  clear. A single serial load delays a fill by at most one cycle. Behind a
+  stream of serial loads a fill can lose one cycle for each such commit that
+  it waits for and one for itself, and stores to other banks are still
+  accepted.

@@ -743,8 +743,11 @@ validation team. The planned behaviour with the bit set is:
 
 * The lower half issues alone, and the upper half moves into W in the same
   cycle.
-* In the lower half's cycle no commit, ordinary or forced, starts on the upper
-  half's banks, so neither bank is in an RMW write in the next cycle.
+* The lower half does not issue in a cycle in which a forced commit or the
+  fill is granted on one of the upper half's banks, because those go first as
+  in stepping A. In the cycle in which it issues, no ordinary commit starts on
+  the upper half's banks either, so neither bank is in an RMW write in the
+  next cycle.
 * In the next cycle fills and forced commits on those banks yield to W, and W
   wins against new requests by ECO A. The other pipe issues nothing new.
 * W waits longer only when an older store or fill to one of its half-lines
@@ -753,6 +756,17 @@ validation team. The planned behaviour with the bit set is:
 Because the upper half is in W when it issues, the rule that keeps the other
 pipe idle applies, and the released lower half never meets a new result on
 port 0.
+
+Since a granted forced commit or fill goes first, the reservation delays only
+one that becomes due in the lower half's cycle, and only by one cycle. W is
+valid in the reserved cycle, so no new reservation can start there. Each
+commit forced on the upper half's banks (by a full buffer with a waiting
+store, by a waiting fill or by ``drain_stores``) and each fill there is
+granted at most one cycle later than rules 2 and 3 would grant it with
+``serial_halves`` clear. A single serial load delays a fill by at most one
+cycle in all. Behind a stream of serial loads a fill can lose one cycle for
+each forced commit that it waits for and one for itself, and stores to other
+banks are still taken.
 
 Where the planned behaviour leaves a choice, we take these:
 
@@ -764,7 +778,9 @@ Where the planned behaviour leaves a choice, we take these:
   and forced commits on the upper half's banks wait in that cycle even when W
   is blocked, and a W that was blocked then competes like any other W.
 * The upper half is no candidate in the lower half's cycle, so it counts no
-  conflict there. LOADS counts the load once, when the lower half issues.
+  conflict there. A cycle in which the lower half gives way to a forced
+  commit or fill counts as a conflict, as the upper half of a pair would lose
+  that bank. LOADS counts the load once, when the lower half issues.
 * A 512-bit load whose upper half does not cross the line issues as a pair.
 
 The bit adds four flops: bit 3 of CTRL and of the held write data on

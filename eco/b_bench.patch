@@ -1,27 +1,31 @@
 --- a/tb/vlu_tb.sv
 +++ b/tb/vlu_tb.sv
-@@ -26,6 +26,9 @@
+@@ -26,6 +26,11 @@
    localparam logic [31:0] NO_COMBINE = 32'h1;
    localparam logic [31:0] SINGLE_ISSUE = 32'h2;
    localparam logic [31:0] DRAIN_STORES = 32'h4;
 +  localparam logic [31:0] SERIAL_HALVES = 32'h8;
 +  localparam logic [31:0] CTRL_BITS = 32'hF;
 +  localparam int SERIAL_AXI_RESET = 120;  // axi_clk cycles, long enough to drain and probe the core inside the reset
++  localparam int SERIAL_YIELD = 1;        // extra cycles a forced commit or fill may wait beside a serial wide load
++  localparam int SERIAL_STREAM_CYCLES = 400;
  
    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
    localparam int MEASURE_EDGES = 1000;
-@@ -225,6 +228,10 @@
+@@ -225,6 +230,12 @@
    longint fill_wait_edge = 0;
    longint req1_fall_edge = 0;
    longint req1_rise_edge = 0;
 +  longint req0_first_low = NEVER;
 +  longint req0_last_low = 0;
++  longint store_low_cycles = 0;
++  longint fill_low_cycles = 0;
 +  bit serial_sure = 0;           // serial_halves is in force in the core for every load taken now
 +  bit serial_load[int];          // outstanding wide loads that cross the line, taken while serial_sure
    longint last_accept_edge[2] = '{0, 0};
    longint fills_accepted = 0;
    longint stores_accepted = 0;
-@@ -528,6 +535,12 @@
+@@ -528,6 +539,12 @@
  
      entry.launched = edge_count;
      latency = int'(edge_count - entry.accepted);
@@ -34,7 +38,7 @@
      if (entry.conflict_free) begin
        if (latency != LATENCY)
          fail($sformatf("error: latency %0d edges, expected %0d, for %s", latency, LATENCY, entry.label));
-@@ -547,6 +560,7 @@
+@@ -547,6 +564,7 @@
      foreach (model.pending[id])
        id_busy[id] = 0;
      model.core_reset();
@@ -42,7 +46,7 @@
      loads_counted = 0;
      stores_counted = 0;
      fills_counted = 0;
-@@ -680,6 +694,8 @@
+@@ -680,6 +698,8 @@
          entry = model.load(req1_id, 1, 0, req1_set, req1_way, req1_next_way, req1_offset,
                             req1_elem_mask, req1_fault_mask, coming);
        entry.conflict_free = shown_load[port].conflict_free;
@@ -51,10 +55,14 @@
        if (shown_load[port].tag != 0)
          named_loads[shown_load[port].tag] = entry;
        last_accept_edge[port] = coming;
-@@ -705,6 +721,13 @@
+@@ -705,6 +725,17 @@
      end
      req1_ready_before = req1_ready;
  
++    // Store and fill inputs held
++    store_low_cycles += longint'(!st_ready);
++    fill_low_cycles += longint'(!fill_ready);
++
 +    // Port-0 ready low, by the edge that begins the cycle
 +    if (!req0_ready) begin
 +      if (req0_first_low == NEVER)
@@ -65,7 +73,7 @@
      // Conflict-free stream keeps both ports ready
      if (check_stream_ready) begin
        if (!req0_ready)
-@@ -1175,7 +1198,8 @@
+@@ -1175,7 +1206,8 @@
      traffic_on = 0;
    endtask
  
@@ -75,7 +83,7 @@
    task automatic run_random();
      random_source setup = new(seed * 101);
      logic [31:0] control;
-@@ -1183,8 +1207,11 @@
+@@ -1183,8 +1215,11 @@
      traffic_random = new(seed);
      start_up();
      control = 32'(setup.below(8) ^ seed);
@@ -87,18 +95,19 @@
  
      configure_window(setup, seed == 1 ? 126 : setup.below(SETS), 3 + setup.below(3), 2 + setup.below(2));
      load_percent = '{50 + setup.below(40), 50 + setup.below(40)};
-@@ -1958,6 +1985,10 @@
+@@ -1958,6 +1993,11 @@
      for (int kind = 0; kind < 4; kind++)
        starvation_case(21 + kind, kind, 150);
  
 +    // DR-6 and SR-4
 +    prime(120, 8, ways);
 +    serial_cases();
++    serial_yield_cases();
 +
      // Model scenario
      prime_line();
      case_replay_alone();
-@@ -2092,6 +2123,7 @@
+@@ -2092,6 +2132,7 @@
        fail("error: no counter was read during the core reset");
      sweep(40, 5, ways);
      sweep(50, 3, ways);
@@ -106,7 +115,7 @@
    endtask
  
    task automatic stream_pairs(int cycles, longint first);
-@@ -2180,6 +2212,365 @@
+@@ -2180,6 +2221,516 @@
                       stream_stalls[0], stream_stalls[1]));
      window_sets = 4;
      sweep(100, 20, ways);
@@ -134,16 +143,18 @@
 +  //      blocked, and P comes at C's edge and issues at once
 +  //   9  as 1, and a fill of C's upper half-line at C's edge, so that the upper half waits in W for it
 +  // Up to pressure 5 with C right behind the stream, C's lower half wins banks 6 and 7 in C's first cycle, so C
-+  // launches LATENCY + 1 edges after its own edge. D is on bank 2 (kind 0), on another row of bank 0 (kind 1) or on
-+  // another row of bank 7 (kind 2), where the upper half must win against it. Without pressure, the only conflict is
-+  // D losing its bank to the upper half, and the held upper half counts none. Under pressure 9 D may go ahead of the
-+  // blocked upper half, so only the data are checked.
++  // launches LATENCY + 1 edges after its own edge. Under pressures 2 and 4 a commit forced on bank 0 is granted in that
++  // cycle, so the lower half gives way to it once and C launches one edge later. D is on bank 2 (kind 0), on another
++  // row of bank 0 (kind 1) or on another row of bank 7 (kind 2), where the upper half must win against it. Without
++  // pressure, the only conflict is D losing its bank to the upper half, and the held upper half counts none. Under
++  // pressure 9 D may go ahead of the blocked upper half, so only the data are checked.
 +  task automatic serial_probe(bit serial, int pressure, int kind, int shift, int offset);
 +    longint base;
 +    longint after;
 +    bit apart = serial && offset < HALF_BYTES && offset % HALF_BYTES != 0;
 +    bit stream = pressure != 0 && pressure != 5 && pressure != 6 && pressure != 8;
 +    bit first_cycle = shift == 0 && pressure <= 5;
++    bit gives_way = apart && (pressure == 2 || pressure == 4);
 +    bit next_free = kind == 0 || pressure <= 1;
 +    bit ordered = pressure != 9;
 +    int next_sets[] = '{125, 4, 3};
@@ -215,9 +226,9 @@
 +    beside = named_loads[3];
 +
 +    // C
-+    if (first_cycle && pair.launched != pair.accepted + LATENCY + apart)
++    if (first_cycle && pair.launched != pair.accepted + LATENCY + apart + gives_way)
 +      fail($sformatf("error: C launched %0d edges after its edge, expected %0d, serial_halves %0b, pressure %0d, kind %0d, offset %0d",
-+                     pair.launched - pair.accepted, LATENCY + apart, serial, pressure, kind, offset));
++                     pair.launched - pair.accepted, LATENCY + apart + gives_way, serial, pressure, kind, offset));
 +    if (ordered && pair.launched != next.accepted + LATENCY - 1 + apart)
 +      fail($sformatf("error: C launched %0d edges after D's edge, expected %0d, serial_halves %0b, pressure %0d, kind %0d, shift %0d, offset %0d",
 +                     pair.launched - next.accepted, LATENCY - 1 + apart, serial, pressure, kind, shift, offset));
@@ -270,6 +281,154 @@
 +          serial_case(pressure == 6 ? SERIAL_HALVES | DRAIN_STORES : SERIAL_HALVES, pressure, kind, shift,
 +                      shift == 0 ? 8 : 1 + case_random.below(31));
 +    set_control(0);
++  endtask
++
++  // SERIAL HALVES AGAINST COMMITS AND FILLS
++  // A wide load at a set s that is a multiple of 4, way 1, offset 8 reads banks 0 and 1 with its lower half, and bank 1
++  // and (s + 1, 0) of next_way 2 in bank 2 with its upper half. The stores and fills go to other rows of bank 2. A
++  // wait is counted in cycles with st_ready or fill_ready low.
++
++  // A store to (45, 3, 0) is taken at E0 and buffered. At E1 a fill of (45, 5, 0) forces its commit, and a wide load
++  // at set 40 needs bank 2 for its upper half. The forced commit is granted in the load's first cycle, so a serial
++  // lower half gives way to it there, which counts one conflict, and only the fill may lose a cycle.
++  task automatic serial_fill_wait(logic [31:0] control, output int waited);
++    longint base;
++    longint held_before;
++    longint earlier;
++    longint later;
++
++    set_control(control);
++    serial_sure = control[3];
++    read_conflicts(earlier);
++    held_before = fill_low_cycles;
++    base = edge_count + 6;
++    push_store(45, 3, 0, case_random.bits256(), '1, base);
++    push_fill(45, 5, 0, case_random.bits256(), base + 1);
++    push_load(0, make_load(1, 40, 1, 2, 8, base + 1));
++    expect_accepted(base, 0, 1, 0, 0, "store ahead of a wide load");
++    expect_accepted(base + 1, 1, 0, 1, 0, "fill beside a wide load");
++    wait_quiet($sformatf("fill beside a wide load, CTRL %0h", control));
++    waited = int'(fill_low_cycles - held_before);
++    serial_sure = 0;
++    read_conflicts(later);
++    $display("serial: CONFLICTS moved by %0d for a wide load beside a forced commit, CTRL %0h", later - earlier,
++             control);
++    if (control[3] && later - earlier != 1)
++      fail($sformatf("error: CONFLICTS moved by %0d for a serial wide load that gave way to a forced commit, expected 1",
++                     later - earlier));
++  endtask
++
++  // Port 0 presents a wide load in every cycle for SERIAL_STREAM_CYCLES cycles, at sets 40, 44 and on to 100 in turn.
++  // The writes are presented from stream cycle 20 + shift: two stores to bank 2 and a fill of it, or (variant) eight
++  // stores to bank 2 and then 20 stores to banks 1 and 3.
++  task automatic serial_stream(logic [31:0] control, bit variant, int shift, output int fill_waited,
++                               output int store_waited, output int stores_taken);
++    longint base;
++    longint fills_before;
++    longint stores_before;
++    longint store_count;
++    int next = 0;
++
++    set_control(control);
++    serial_sure = control[3];
++    fills_before = fill_low_cycles;
++    stores_before = store_low_cycles;
++    store_count = stores_accepted;
++    base = edge_count + 6;
++
++    // Writes
++    if (variant) begin
++      for (int k = 0; k < 8; k++)
++        push_store(45 + 4 * (k / 4), 3 + k % 4, 0, case_random.bits256(), random_enables(case_random),
++                   base + 20 + shift);
++      for (int k = 0; k < 20; k++)
++        push_store(60 + k % 2, 0, 1, case_random.bits256(), random_enables(case_random), base + 20 + shift);
++    end
++    else begin
++      push_store(45, 3, 0, case_random.bits256(), random_enables(case_random), base + 20 + shift);
++      push_store(45, 4, 0, case_random.bits256(), random_enables(case_random), base + 21 + shift);
++      push_fill(45, 5, 0, case_random.bits256(), base + 22 + shift);
++    end
++
++    // Stream
++    while (edge_count < base + SERIAL_STREAM_CYCLES) begin
++      while (load_queue0.size() < 2) begin
++        push_load(0, make_load(1, 40 + 4 * (next % 16), 1, 2, 8, base));
++        next++;
++      end
++      @(posedge clk);
++      #(period_ns * 0.2);
++    end
++    load_queue0.delete();
++    stores_taken = int'(stores_accepted - store_count);
++
++    wait_quiet($sformatf("wide stream beside bank-2 writes, CTRL %0h, variant %0b, shift %0d", control, variant,
++                         shift));
++    fill_waited = int'(fill_low_cycles - fills_before);
++    store_waited = int'(store_low_cycles - stores_before);
++    serial_sure = 0;
++  endtask
++
++  // Each forced commit and each fill on one of the upper half's banks may wait SERIAL_YIELD cycles longer with
++  // serial_halves set. A fill behind forced commits can therefore lose SERIAL_YIELD for each of them and for itself.
++  // In the store stream, bank 2 takes 8 stores and bank 1 takes 10, and neither can commit while the stream holds it,
++  // so each store beyond a full buffer waits for a forced commit.
++  task automatic serial_yield_cases();
++    int ways[$] = '{1, 2};
++    int write_ways[$] = '{3, 4, 5, 6};
++    int side_ways[$] = '{0};
++    int stream_stores = 2;
++    int forced = (8 - MOST_STORE_ENTRIES) + (10 - MOST_STORE_ENTRIES);
++    int clear_fill;
++    int clear_store;
++    int clear_taken;
++    int set_fill;
++    int set_store;
++    int set_taken;
++
++    prime(40, 62, ways);
++    prime(45, 1, write_ways);
++    prime(49, 1, write_ways);
++    prime(60, 2, side_ways);
++
++    // One wide load
++    serial_fill_wait(0, clear_fill);
++    serial_fill_wait(SERIAL_HALVES, set_fill);
++    $display("serial: fill behind one forced commit beside a wide load waited %0d cycles set, %0d clear", set_fill,
++             clear_fill);
++    if (set_fill > clear_fill + SERIAL_YIELD)
++      fail($sformatf("error: fill beside a wide load waited %0d cycles with serial_halves set, %0d clear, bound %0d",
++                     set_fill, clear_fill, clear_fill + SERIAL_YIELD));
++
++    // Stream with a fill
++    for (int shift = 0; shift < 2; shift++) begin
++      serial_stream(0, 0, shift, clear_fill, clear_store, clear_taken);
++      serial_stream(SERIAL_HALVES, 0, shift, set_fill, set_store, set_taken);
++      $display("serial: fill behind %0d forced commits beside a wide stream waited %0d cycles set, %0d clear, shift %0d",
++               stream_stores, set_fill, clear_fill, shift);
++      if (set_fill > clear_fill + (stream_stores + 1) * SERIAL_YIELD)
++        fail($sformatf("error: fill behind %0d forced commits beside a wide stream waited %0d cycles with serial_halves set, %0d clear, bound %0d, shift %0d",
++                       stream_stores, set_fill, clear_fill, clear_fill + (stream_stores + 1) * SERIAL_YIELD, shift));
++    end
++
++    // Stream with 28 stores
++    for (int shift = 0; shift < 2; shift++) begin
++      serial_stream(0, 1, shift, clear_fill, clear_store, clear_taken);
++      serial_stream(SERIAL_HALVES, 1, shift, set_fill, set_store, set_taken);
++      $display("serial: 28 stores beside a wide stream, %0d and %0d taken, st_ready low %0d and %0d cycles, set and clear, shift %0d",
++               set_taken, clear_taken, set_store, clear_store, shift);
++      if (clear_taken != 28 || set_taken != 28)
++        fail($sformatf("error: %0d of 28 stores taken during a wide stream with serial_halves set, %0d clear, shift %0d",
++                       set_taken, clear_taken, shift));
++      if (set_store > clear_store + forced * SERIAL_YIELD)
++        fail($sformatf("error: st_ready low %0d cycles beside a wide stream with serial_halves set, %0d clear, bound %0d, shift %0d",
++                       set_store, clear_store, clear_store + forced * SERIAL_YIELD, shift));
++    end
++    set_control(0);
++
++    sweep(45, 1, write_ways);
++    sweep(49, 1, write_ways);
++    sweep(60, 2, side_ways);
 +  endtask
 +
 +  // Wide loads that cross the line, one an edge, issue every cycle. From the first cycle that uses serial_halves each
@@ -445,6 +604,7 @@
 +    prime(0, 32, ways);
 +    prime(120, 8, ways);
 +    serial_cases();
++    serial_yield_cases();
 +    serial_timing();
 +
 +    // Random traffic with the bit set
@@ -472,7 +632,7 @@
    endtask
  
    // REGISTERS
-@@ -2337,7 +2728,8 @@
+@@ -2337,7 +2888,8 @@
    task automatic run_regs();
      int ways[$] = '{0, 1};
      logic [11:0] unmapped[] = '{12'h008, 12'h00C, 12'h020, 12'h024, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
@@ -482,7 +642,7 @@
      logic [31:0] data;
      longint handshake;
      longint conflicts;
-@@ -2354,11 +2746,15 @@
+@@ -2354,11 +2906,15 @@
  
      // CTRL bits, reserved bits and byte strobes
      write_register(CTRL_ADDRESS, 32'hFFFF_FFFF);
@@ -500,7 +660,7 @@
      axi_write(CTRL_ADDRESS, 32'h2, 4'h1, 0, 5, done);
      expect_register(CTRL_ADDRESS, 32'h2, "single_issue");
      expect_register(CTRL_ADDRESS | 12'h3, 32'h2, "address bits 1 and 0 ignored");
-@@ -2416,6 +2812,7 @@
+@@ -2416,6 +2972,7 @@
      chicken_timing();
      wide_holds_port1();
      starvation_conflicts();
@@ -508,7 +668,7 @@
  
      // Chicken bits written in mid-traffic
      window_set = 0;
-@@ -2464,6 +2861,7 @@
+@@ -2464,6 +3021,7 @@
        "order": run_order();
        "split": run_split();
        "starve": run_starve();

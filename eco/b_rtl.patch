@@ -70,7 +70,21 @@
    assign need[1] = wide_offer ? issue0_need_upper : candidate1_need;
    assign row[1] = replay_select[1] ? replay_row : wide_offer ? issue0_row : issue1_row;
    assign rotate[1] = replay_select[1] ? replay_rotate : wide_offer ? issue0_rotate : issue1_rotate;
-@@ -398,7 +410,7 @@
+@@ -392,13 +404,20 @@
+ 
+   assign pair_clash = |(pair_free & split) || (!fill_send && |(pair_fill & split));
+ 
++  // A serial lower half gives way to a forced commit or the fill on one of its
++  // upper half's banks. The reservation then holds off only what becomes due in
++  // the lower half's cycle, and for that one cycle.
++  logic                                 serial_yield;
++
++  assign serial_yield = serial_wide && wide_offer && (upper_late || |(issue0_need_upper & commit_forced));
++
+   assign claim0 = need[0] & ~bank_taken & {BANKS{active[0]}} & ~(candidate1_need & split & {BANKS{replay_claim[1]}});
+-  assign win[0] = active[0] && !(candidate0_busy || candidate0_late) && !(replay_claim[1] && pair_clash);
++  assign win[0] = active[0] && !(candidate0_busy || candidate0_late) && !(replay_claim[1] && pair_clash) && !serial_yield;
+ 
    assign active1_other = replay_claim[1] || (credit_free && issue1_valid && !issue1_blocked);
    assign lost1_upper = issue0_need_upper & bank_taken;
    assign lost1_other = candidate1_need & (bank_taken | (claim0 & split));
@@ -79,7 +93,7 @@
    assign win1_other = active1_other
                        && !(candidate1_busy || candidate1_late)
                        && !(active[0] && !replay_claim[1] && pair_clash);
-@@ -430,10 +442,17 @@
+@@ -430,10 +449,17 @@
    assign issue1_leave = !replay_claim[1] && !wide_offer && win1_other && !((replay_claim[0] || single_issue) && win[0]);
    assign replay_capture = wide_offer && (issue_pipe[0] != issue_pipe[1]);
  
@@ -94,11 +108,11 @@
    logic [BANKS-1:0]                     commit;
  
 -  assign commit = commit_forced | (occupied & ~rmw_write & ~claim0 & ~claim1);
-+  assign commit = (commit_forced | (occupied & ~rmw_write & ~claim0 & ~claim1)) & ~reserve;
++  assign commit = commit_forced | (occupied & ~rmw_write & ~claim0 & ~claim1 & ~reserve);
  
    // STORE SEND
    logic                                 store_waits_load;
-@@ -817,14 +836,14 @@
+@@ -817,14 +843,14 @@
    logic [BANKS-1:0]                     bank_busy_next;
    logic                                 fill_clear_next;
  
@@ -115,7 +129,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -1014,7 +1033,7 @@
+@@ -1014,7 +1040,7 @@
    logic [1:0]                           waits_order;
  
    assign waits_order[0] = !replay_claim[0] && issue0_offer && credit_free && issue0_blocked[0];
@@ -124,22 +138,35 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -1040,6 +1059,12 @@
+@@ -1040,6 +1066,22 @@
      end
    end
  
++  // Forced commits and the fill held off by the reservation
 +  logic [BANKS-1:0]                     reserved;               // banks reserved for W in the last cycle
++  logic                                 drain_last;
++  logic [BANKS-1:0]                     forcing;
++  logic [BANKS-1:0]                     held_off;
++  logic [BANKS-1:0]                     held_off_last;
++
++  assign forcing = occupied & ~rmw_write & ((store_bank & buffer_full & {BANKS{store_pending}}) | (fill_bank & {BANKS{fill_pending}}) | {BANKS{drain_last}});
++  assign held_off = (forcing & ~(commit_forced & commit)) | (fill_bank & ~rmw_write & ~occupied & {BANKS{fill_pending && !store_before_fill && !fill_clear}});
 +
 +  always @(posedge clk) begin
 +    reserved <= reserve;
++    drain_last <= chicken[2];
++    held_off_last <= held_off;
 +  end
 +
    always @(posedge clk) begin
      if (rst_n && reset_cycles == 3'd4) begin
        for (int b = 0; b < BANKS; b++) begin
-@@ -1051,12 +1076,14 @@
+@@ -1049,14 +1091,18 @@
+       end
+       assert (replay_select == replay_claim);
        assert (issue0_leave == ((issue_pipe[0] && !replay_claim[0]) || (issue_pipe[1] && wide_offer)));
-       assert (!active[0] || win[0] == !(|(need[0] & ~claim0)));
+-      assert (!active[0] || win[0] == !(|(need[0] & ~claim0)));
++      assert (!active[0] || win[0] == (!(|(need[0] & ~claim0)) && !serial_yield));
        assert (!active1_other || win1_other == !(|lost1_other));
 -      assert (!(wide_offer && credit_free && !issue0_blocked[1]) || win1_upper == !(|lost1_upper));
 +      assert (!(wide_offer && credit_free && !upper_held) || win1_upper == !(|lost1_upper));
@@ -151,6 +178,8 @@
 -      assert (fill_clear == (fill_pending && |(fill_bank & ~rmw_write & ~occupied) && !store_before_fill));
 +      assert (fill_clear == (fill_pending && |(fill_bank & ~rmw_write & ~reserved & ~occupied) && !store_before_fill));
 +      assert (reserve == '0 || (replay_capture && replay_upper));
++      assert ((reserve & (commit_forced | fill_take)) == '0);
++      assert ((held_off & held_off_last) == '0);
 +      assert (reserved == '0 || !replay_claim[1] || replay_issue);
        assert (!store_new || (issue0_before_store == 2'b00 && !issue1_before_store && !replay_before_store));
        assert (!fill_new || (issue0_before_fill == 2'b00 && !issue1_before_fill && !replay_before_fill));
