@@ -274,14 +274,46 @@ Each Liberty session loads only the kit's libraries of its corner and reads
 the level's functional SDC without the flow's own margins and with every
 ``set_driving_cell`` line removed,
 because ``write_timing_model`` would count a port's driving cell into every
-arc. The SRAM derate follows the corner (see section SRAM timing view). After
-writing the model, the script adds ``max_transition : 320`` to every input pin
-except ``clk``. The setup and hold arcs are valid only up to that input slew,
-so the chip must keep every input, ``axi_clk`` included, within 320 ps. The
+arc. The SRAM derate follows the corner (see section SRAM timing view). The
 views cover the functional mode only. Scan timing at chip level needs the
 netlist, the SPEF and the shift SDC. We have not checked whether the 5% OCV
 derate of the SDC is folded into the arcs. The sessions for the top also leave
 their SDC, SPEF and mean ``clk`` latency for each corner in the same folder.
+
+Setup and hold times depend on the slew at the input pin, and
+``write_timing_model`` gives each one a single value. The session therefore
+writes the model at several input slews and merges the results into tables.
+In a view written after clock tree synthesis, the slew at ``axi_clk`` moves
+that clock's insertion delay, so the arcs of ``axi_clk`` are indexed by it as
+well. The views have no combinational arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - Arcs
+     - Indexed by
+     - Points (ps)
+   * - Setup and hold against ``clk``
+     - slew at the input
+     - 0, 40, 80, 160, 320
+   * - Setup and hold against ``axi_clk``
+     - slew at ``axi_clk``, slew at the input
+     - 0, 40, 120, 320 by 0, 40, 80, 160, 320
+   * - Outputs and clock tree paths of ``axi_clk``
+     - slew at ``axi_clk`` (outputs also by load)
+     - 0, 40, 120, 320
+   * - Outputs and clock tree paths of ``clk``
+     - load (outputs only)
+     - ``clk`` ideal
+
+Linear interpolation between the points stays within 1.5 ps of a model written
+at the slew in between. Every input except ``clk`` has
+``max_transition : 320``, the end of the tables, so the chip must keep every
+input, ``axi_clk`` included, within 320 ps. The arcs of ``clk`` assume an
+ideal slew at that pin. A real slew there delays the level's whole tree, and
+every arc of ``clk`` moves with it, by about 14 ps at 60 ps of slew at SS in
+both the bank and the top.
 
 The top's Liberty views take the bank's timing from the committed snapshot of
 the bank's views (``flow/vlu/bank_views``), as the top's implementation does.

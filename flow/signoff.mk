@@ -59,13 +59,13 @@ handoff_source_a := build/vlu
 handoff_source_b := $(or $(eco_dir),build/eco)/b
 
 define handoff_rules
-build/views/stepping_$(1)/vlu.lef: $(handoff_source_$(1))/6_final.odb
-	@mkdir -p $$(@D)
-	$$(call run,vlu,handoff_$(1)_lef,VIEW=lef SOURCE=$$< OUT=$$(@D) STAGE=abstract $$(call openroad,blocks))
+build/views/stepping_$(1)/abstract.stamp: $(handoff_source_$(1))/6_final.odb flow/lib/abstract.tcl $(vlu_common) FORCE
+	$$(stamp)
+build/views/stepping_$(1)/vlu.lef: build/views/stepping_$(1)/abstract.stamp
+	$$(call run,vlu,handoff_$(1)_lef,VIEW=lef SOURCE=$(handoff_source_$(1))/6_final.odb OUT=$$(@D) STAGE=abstract $$(call openroad,blocks))
 
-build/views/stepping_$(1)/vlu_%.lib: $(handoff_source_$(1))/6_final.odb
-	@mkdir -p $$(@D)
-	$$(call run,vlu,handoff_$(1)_$$*,VIEW=$$* SOURCE=$$< OUT=$$(@D) STAGE=abstract $$(call openroad,blocks))
+build/views/stepping_$(1)/vlu_%.lib: build/views/stepping_$(1)/abstract.stamp
+	$$(call run,vlu,handoff_$(1)_$$*,VIEW=$$* SOURCE=$(handoff_source_$(1))/6_final.odb OUT=$$(@D) STAGE=abstract $$(call openroad,blocks))
 
 views-$(1): $(handoff_source_$(1))/6_final.gds build/vlu_bank/6_final.gds vlu_bank-views build/views/stepping_$(1)/vlu.lef $(foreach corner,$(handoff_corners),build/views/stepping_$(1)/vlu_$(corner).lib)
 	@mkdir -p build/views/stepping_$(1)/vlu_bank
