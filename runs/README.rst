@@ -453,6 +453,19 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 94,102
      - `top_eco_long_nets.rst`_
 
+   * - top rebuilt from synthesis on a new build host, judged with the bank's slew-indexed views
+     - 951171a
+     - ``vlu``
+     - GDS, whole sign-off run
+     - -7.0 (sign-off)
+     - -17.9 (sign-off)
+     - -1.8 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF FAIL (slack)
+     - 51,314
+     - 94,083
+     - `top_rebuild_slew_views.rst`_
+
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
 .. _top_cts_first.rst: top_cts_first.rst
@@ -480,3 +493,4 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_eco_round.rst: top_eco_round.rst
 .. _top_eco_long_nets.rst: top_eco_long_nets.rst
 .. _eco_physical_third.rst: eco_physical_third.rst
+.. _top_rebuild_slew_views.rst: top_rebuild_slew_views.rst

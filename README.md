@@ -18,37 +18,35 @@ strips beside them and in the band above, its M7 wires over the banks.
 
 ## Targets and results
 
-Stepping A: both levels are signed off. Every figure names the
-run record and the commit of the committed files that produced it. The bank
-was rebuilt from synthesis with the flow of commit 31979ed and judged by
-`make signoff-vlu_bank` and `signoff run --release` at commit 04d4f01
-(runs/bank_scan_enable_rc.rst). Rebuilt on the present build host with the
-files of commit ea35145, and from its clock stage with those of fa1ebbb, it
-came out identical, and `make signoff-vlu_bank` passed with the same figures.
-Its finish stage, run again at commit 34654e7, streamed its GDS anew, and
-`make signoff-vlu_bank` passed again on that GDS (28 checks). On a new build
-host, rebuilt from synthesis with the files of commit f3d8e98, its views came
-out the same as the committed snapshot and `make signoff-vlu_bank` passed
-(28 checks); rebuilt from synthesis again with the files of commit bd19ba8
-after the build cache was emptied, it came out the same again and passed
-again (28 checks). With the files of commit ac9f3f6 its eco stage ran again
-and wrote the same database, so its later stages did not run again;
-`make signoff-vlu_bank` passed again (28 checks) and
-`signoff run --release` passed (29 checks).
-The top's figures come from `make signoff-vlu` on its build with the files
-of commit ac9f3f6: the stages up to the route are those of its build from
-synthesis with the files of commit bd19ba8 (runs/top_eco_round.rst), and the
-eco stage and all after it ran again with ac9f3f6 (runs/top_eco_long_nets.rst). Figures on SRAM paths rest on the
-macro's typical-only view and are estimates.
+The bank is signed off, and the top is not signed off on the build that
+build/ now holds. Every figure names the run record and the commit of the
+committed files that produced it.
+
+The bank passed `make signoff-vlu_bank` and `signoff run --release` at
+commit 04d4f01 (runs/bank_scan_enable_rc.rst), and every rebuild since has
+given the same database. The latest, from synthesis on a new build host
+with the files of commit 951171a, wrote views identical to the committed
+snapshot, and `make signoff-vlu_bank` passed (28 checks).
+
+The top passed `make signoff-vlu` (29 checks) and `signoff run --release`
+(30 checks) on its build with the files of commit ac9f3f6
+(runs/top_eco_long_nets.rst). Rebuilt from synthesis on the new host with
+the same stage files (commit 951171a), it came out different from the clock
+stage on. Judged with the bank's slew-indexed views (commit 81247e9), it
+misses setup by 7.0 ps at SS on 3 endpoints and hold by 1.8 ps at FF on 1
+endpoint (runs/top_rebuild_slew_views.rst). The table gives this rebuild's
+figures where they were measured on it, and the ac9f3f6 build's elsewhere.
+Figures on SRAM paths rest on the macro's typical-only view and are
+estimates.
 
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS (29 checks), and `signoff run --release` passes (30 checks) | runs/top_eco_long_nets.rst (ac9f3f6) |
+| Sign-off, top | SIGNOFF PASS | rebuild: SIGNOFF FAIL, 28 checks passing, slack failing (listed); ac9f3f6 build: SIGNOFF PASS (29 checks) and `signoff run --release` PASS (30 checks) | runs/top_rebuild_slew_views.rst (951171a, views 81247e9); runs/top_eco_long_nets.rst (ac9f3f6) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Core clock, top | the same | +6.2 ps at SS (`st_set[3]` into `u_arbiter.issue0_after_store[0]`); the result-queue row gate `g_buffer[0]` enable +10.6 ps (was -6.4 ps at bd19ba8) | runs/top_eco_long_nets.rst (ac9f3f6) |
-| Hold | met at every corner, both levels | bank +9.5 ps at FF; top met at every corner in both modes (+9.8 ps recorded) | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_long_nets.rst (ac9f3f6) |
-| Flat timing | own script, both levels' netlists and parasitics | pass: setup +6.2 ps at SS (+19.0 ps inside the banks); hold +9.5 ps at FF inside the banks, +9.8 ps in the top | `make flat-timing` (ac9f3f6) |
+| Core clock, top | the same | rebuild: -7.0 ps at SS on 3 endpoints (`res_ready` into the row gate enables of `g_buffer[3]` and `g_buffer[4]`, `st_set[3]` into `u_arbiter.issue0_after_store[0]`), listed; ac9f3f6 build: +6.2 ps | runs/top_rebuild_slew_views.rst (951171a); runs/top_eco_long_nets.rst (ac9f3f6) |
+| Hold | met at every corner, both levels | bank +9.5 ps at FF; top rebuild -1.8 ps at FF in both modes on 1 port register (`req0_elem_mask[2]` into `u_arbiter.issue0_fault_index[0]`), listed; ac9f3f6 build +9.8 ps | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_rebuild_slew_views.rst (951171a); runs/top_eco_long_nets.rst (ac9f3f6) |
+| Flat timing | own script, both levels' netlists and parasitics | rebuild: fail, setup -10.7 ps at SS inside bank 0 (the fill bus at 212.8 ps of slew) and -7.0 ps in the top, hold +9.5 ps inside the banks and -1.8 ps in the top, listed; ac9f3f6 build: pass (+6.2 ps, +19.0 ps inside the banks) | `make flat-timing` (951171a; ac9f3f6) |
 | Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s and 6 cycles by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (ac9f3f6) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
@@ -58,17 +56,17 @@ macro's typical-only view and are estimates.
 | Channels | at most 12 um | 10.02 um | `make check-floorplan` (ac9f3f6) |
 | Pin sides | as specified | pass (floorplan check, both levels) | `make check-floorplan` (04d4f01 bank, ac9f3f6 top) |
 | Layers | bank M1-M5, top M1-M7, M8/M9 power | bank routed on M2-M5, top on M2-M7, both with 0 router markers | runs/bank_scan_enable_rc.rst (04d4f01), runs/top_eco_long_nets.rst (ac9f3f6) |
-| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_long_nets.rst (ac9f3f6) |
-| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (ac9f3f6) |
+| DRC, LVS | no error beyond a stock block's | both levels: DRC and LVS pass | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_rebuild_slew_views.rst (951171a) |
+| SLVT share | at most 25% per level | 0.0% at both levels | `make vt-share` (951171a rebuild) |
 | Register clock, bank | skew and insertion reported | 280.5 ps mean insertion at SS in the routed bank's view; clock slew 49.5 ps at TT | runs/bank_scan_enable_rc.rst (31979ed) |
-| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew and port-register skew pass (a passing run prints no figure); register skew 107.4 ps at SS and 94.3 ps at FF, mean insertion 674.1 ps at SS, bank clock pins 400.4 ps within 13.9 ps, axi_clk registers within 5.4 ps | sign-off and `make clock-report` (ac9f3f6) |
-| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.1 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (ac9f3f6) |
-| Ready/grant/W reserve | 120 ps (DR-10) | ready +172.8 ps, grant +140.3 ps, W capture +223.4 ps at SS (pass) | `make ready-reserve` (ac9f3f6) |
+| Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew (55.1 ps) and port-register skew pass; register skew 100.5 ps at SS and 84.4 ps at FF, mean insertion 681.4 ps at SS, bank clock pins 402.1 ps within 12.9 ps, axi_clk registers within 4.0 ps | sign-off and `make clock-report` (951171a rebuild) |
+| Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.2 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (951171a rebuild) |
+| Ready/grant/W reserve | 120 ps (DR-10) | ready +168.1 ps, grant +202.8 ps, W capture +196.6 ps at SS (pass) | `make ready-reserve` (951171a rebuild) |
 | Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` and `make scan-shift-top` (ac9f3f6) |
 | Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (ac9f3f6) |
 | Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, ac9f3f6 top) |
 | Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, ac9f3f6 top) |
-| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B: design, bench, coverage and mutants under sign-off). ECO A on the signed-off ac9f3f6 top: SIGNOFF FAIL; 1,367 cells added (1,059-gate patch), none moved; setup -211.7 ps at SS on 63 endpoints; slew 388.4 ps on patch gate inputs; structure, equiv and rtl failed, the first two on the port buffers that the patch bypassed, which commit 2204239 keeps (structure and equiv then pass on the placed patch; rtl still fails, cause not traced). ECO B not run | runs/eco_physical_third.rst (7613944, 2204239) |
+| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B at commit 3d65826: design, bench, coverage and mutants under sign-off, with the serial lower half yielding to forced commits and fills, runs/eco_b_serial_yield.rst). ECO A on the signed-off ac9f3f6 top: SIGNOFF FAIL; 1,367 cells added (1,059-gate patch), none moved; setup -211.7 ps at SS on 63 endpoints; slew 388.4 ps on patch gate inputs; structure, equiv and rtl failed, the first two on the port buffers that the patch bypassed, which commit 2204239 keeps (structure and equiv then pass on the placed patch; rtl still fails, cause not traced). ECO B not laid out | runs/eco_physical_third.rst (7613944, 2204239) |
 
 ## Status
 
@@ -82,19 +80,30 @@ supply bars, its whole sign-off passes and `signoff run --release` passes at
 commit 04d4f01. Its placement utilization is 48.9% against the 47% setting,
 and the floorplan check passes.
 
-The top is signed off: `make signoff-vlu` reads SIGNOFF PASS (29 checks) on
-its build with the files of commit ac9f3f6, and every own check that was run
-on that build passes (runs/top_eco_long_nets.rst). The last miss, 6.4 ps of
-setup at the enable of the result queue's row gate `g_buffer[0]` on the
-bd19ba8 build, came from the eco stage: its setup repair upsized the
-enable's buffer, timed on the old wire's extraction, and the resized cell's
-net lost its wires and came back from the new route with 10 ps more wire
-delay (runs/top_eco_round.rst). A cell that the eco stage or its round
-resizes for setup now takes its old master back where one of its nets spans
-more than 100 um, so that net keeps its route. Rebuilt from the eco stage on,
-the enable net keeps the route stage's wire, setup is +6.2 ps at SS (the
-enable +10.6 ps) and hold +9.8 ps. The top's stages up to the route are
-those of its build from synthesis with the files of commit bd19ba8.
+The top is not signed off on its present build. On its build with the
+files of commit ac9f3f6, `make signoff-vlu` read SIGNOFF PASS (29 checks),
+and every own check that was run on that build passed
+(runs/top_eco_long_nets.rst). A new build host then rebuilt it from
+synthesis with the same stage files (commit 951171a). Synthesis gave the
+same netlist, but the clock stage and everything after it came out
+different, so the flow does not repeat a top build exactly even at pinned
+thread counts. On that rebuild, sign-off with the bank's slew-indexed views
+misses setup by 7.0 ps at SS on 3 endpoints, the row gate enables of the
+result queue and `st_set[3]` into `u_arbiter.issue0_after_store[0]`, which
+bounded every earlier build too. It also misses hold by 1.8 ps at FF on one
+port register of the arbiter. Flat timing also misses setup by 10.7 ps on the
+fill bus into bank 0, which the level sign-off passes with the new views
+(runs/top_rebuild_slew_views.rst). All are listed in signoff/pending, and no
+repair of this build was tried.
+
+The hand-off timing views hold each setup and hold time as a table over the
+slew at its pin, from ideal to 320 ps, and the arcs of `axi_clk` also over
+its own slew (the integration notes, section Hand-off views). The top is
+implemented against the committed snapshot of the bank's views
+(flow/vlu/bank_views), which the earlier script wrote with one value per
+check at ideal slew. It was not refreshed, because that would rebuild the
+top from its floorplan. The top's sign-off and flat timing read the routed
+bank's new views and its netlist.
 
 Stepping B is not signed off and not built. The bench of stepping B passes
 under sign-off, and ECO A's reason is recorded (a waiting half issued 151
@@ -114,14 +123,21 @@ drove nets of the ports' names. Commit 2204239 keeps those buffers in the
 path; on the placed patch, structure and equivalence then pass, and the
 RTL check still fails (4 outputs, 1,860 registers, 165 RTL registers
 without a partner), for a reason not traced. ECO A with that commit was
-routing when these figures were committed. ECO B was started on the failing
-ECO A and stopped; it was not run.
+started on the rebuilt top and was in its patch route when these figures
+were committed, so it has not been judged.
+
+ECO B's RTL patch lets a serial lower half issue only when no forced commit
+or fill is granted on its upper half's banks, so each forced commit and fill
+there waits at most one cycle longer than with `serial_halves` clear. The
+first patch held them off for as long as a stream of serial loads lasted
+(runs/eco_b_serial_yield.rst). Stepping B's bench checks the bound, and its
+design, bench, coverage and mutants pass under sign-off at commit 3d65826.
+ECO B has not been laid out with either patch.
 
 `make views-a` builds the hand-off views of stepping A (LEF, Liberty per
 corner, each written in a session of its own, netlists, SPEF per corner,
-SDCs and GDS of both levels); they were built from the ac9f3f6 build, and
-all four view sessions ended cleanly. Those of stepping B are not built,
-since stepping B is not built.
+SDCs and GDS of both levels). They were written from the 951171a rebuild with the slew-indexed tables, and every view session ended cleanly. Those of stepping B are not
+built, since stepping B is not built.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
@@ -136,14 +152,15 @@ locked, and the specification gives the measured sizes.
 
 Release 1.0 has not been made. The release requires both steppings signed
 off or every miss listed with its figure and cause, then `make signoff` from
-a clean checkout at the release commit. Stepping A passes sign-off and the
-release bars at both levels; stepping B is not built, and `make signoff`
-from a clean checkout was not run. What stands now:
+a clean checkout at the release commit. The bank passes sign-off and the
+release bars. The top passed both on its ac9f3f6 build and misses timing on
+its present rebuild. Stepping B is not built, and `make signoff` from a
+clean checkout was not run. What stands now:
 
 | Level | Stepping A | Stepping B |
 |---|---|---|
-| `vlu_bank` | SIGNOFF PASS and `--release` PASS (29 checks), both again with the files of commit ac9f3f6 | the same bank files (the ECOs change no bank cell) |
-| `vlu` | SIGNOFF PASS (29 checks) and `--release` PASS (30 checks) on the ac9f3f6 build | not built: ECO A fails sign-off (runs/eco_physical_third.rst) and misses its cell goal (1,059-gate patch); ECO B was not run with the present ECO stage |
+| `vlu_bank` | SIGNOFF PASS and `--release` PASS (29 checks) with the files of commit ac9f3f6; SIGNOFF PASS (28 checks) again on the 951171a rebuild | the same bank files (the ECOs change no bank cell) |
+| `vlu` | SIGNOFF FAIL on the 951171a rebuild (setup -7.0 ps, hold -1.8 ps, listed); SIGNOFF PASS (29 checks) and `--release` PASS (30 checks) on the ac9f3f6 build | not built: ECO A failed sign-off on the ac9f3f6 top (runs/eco_physical_third.rst) and misses its cell goal (1,059-gate patch); ECO B has not been laid out |
 
 ## Building and testing
 
