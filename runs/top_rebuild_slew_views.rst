@@ -117,10 +117,35 @@ Own checks on this build
   slew reaches 212.8 ps at the pin, and ``fill_data_q[216]`` reads
   -6.3 ps. The top's own endpoints read as at the level.
   Hold is -1.8 ps at FF on the top's port register above, and +9.5 ps
-  inside the banks. The level sign-off passes the fill path with the
-  slew-indexed views, so the views read it more than 10.7 ps more kindly
-  than flat timing. Whether the views leave out the 5% derate on the
-  bank's 243 ps behind the pin was not measured.
+  inside the banks.
+
+A timing session of the flow's own (not sign-off) read the path into
+``u_bank0/fill_data[244]`` on this build at SS with each set of bank views.
+The net reaches the pin 52.5 ps after its driver, with 256.3 ps of slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank views
+     - Setup time at the pin
+     - Slack
+   * - committed snapshot (one value, ideal slew), which the top is built
+       against
+     - -119.4 ps
+     - +66.7 ps
+   * - routed bank's slew-indexed views, which sign-off reads
+     - -62.2 ps
+     - +9.5 ps
+   * - flat timing (both netlists and parasitics)
+     - (the bank's own path)
+     - -10.7 ps
+
+The tables take 57.2 ps of the 77.4 ps by which the scalar view overstated
+this path, and ``fill_data[216]`` reads alike (+62.9 ps against +13.6 ps).
+The other 20.2 ps were not traced. The 5% derate on the 243 ps of delay
+cells behind the pin would account for about 12 ps of it, if the views
+leave it out. Because the top's flow repairs against the snapshot, it saw
+this path with 66.7 ps to spare.
 * ``make ready-reserve`` passes: ready +168.1 ps, grant +202.8 ps and W
   capture +196.6 ps at SS.
 * ``make clock-report``: register skew 100.5 ps at SS and 84.4 ps at FF,

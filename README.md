@@ -103,7 +103,9 @@ implemented against the committed snapshot of the bank's views
 (flow/vlu/bank_views), which the earlier script wrote with one value per
 check at ideal slew. It was not refreshed, because that would rebuild the
 top from its floorplan. The top's sign-off and flat timing read the routed
-bank's new views and its netlist.
+bank's new views and its netlist. The snapshot overstates the fill bus into
+bank 0 by 57.2 ps against the new views, so the top's flow does not see the
+flat-timing miss there (runs/top_rebuild_slew_views.rst).
 
 Stepping B is not signed off and not built. The bench of stepping B passes
 under sign-off, and ECO A's reason is recorded (a waiting half issued 151
