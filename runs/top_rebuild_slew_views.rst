@@ -119,6 +119,14 @@ Own checks on this build
   Hold is -1.8 ps at FF on the top's port register above, and +9.5 ps
   inside the banks.
 
+* ``make ready-reserve`` passes: ready +168.1 ps, grant +202.8 ps and W
+  capture +196.6 ps at SS.
+* ``make clock-report``: register skew 100.5 ps at SS and 84.4 ps at FF,
+  mean insertion 681.4 ps at SS, the eight bank clock pins at 402.1 ps
+  within 12.9 ps, the ``axi_clk`` registers within 4.0 ps.
+* ``make vt-share`` passes: 0.0% SLVT at both levels (51,314 cells at the
+  top).
+
 A timing session of the flow's own (not sign-off) read the path into
 ``u_bank0/fill_data[244]`` on this build at SS with each set of bank views.
 The net reaches the pin 52.5 ps after its driver, with 256.3 ps of slew:
@@ -146,13 +154,6 @@ The other 20.2 ps were not traced. The 5% derate on the 243 ps of delay
 cells behind the pin would account for about 12 ps of it, if the views
 leave it out. Because the top's flow repairs against the snapshot, it saw
 this path with 66.7 ps to spare.
-* ``make ready-reserve`` passes: ready +168.1 ps, grant +202.8 ps and W
-  capture +196.6 ps at SS.
-* ``make clock-report``: register skew 100.5 ps at SS and 84.4 ps at FF,
-  mean insertion 681.4 ps at SS, the eight bank clock pins at 402.1 ps
-  within 12.9 ps, the ``axi_clk`` registers within 4.0 ps.
-* ``make vt-share`` passes: 0.0% SLVT at both levels (51,314 cells at the
-  top).
 
 ``make views-a`` wrote stepping A's hand-off views from this build with the
 new script. The top's SS view has 3,412 tables of checks, among them the
