@@ -126,6 +126,9 @@ Own checks on this build
   within 12.9 ps, the ``axi_clk`` registers within 4.0 ps.
 * ``make vt-share`` passes: 0.0% SLVT at both levels (51,314 cells at the
   top).
+* ``make scan-shift-top`` (9 of 9 chains, 248 s), ``make four-state`` (997
+  ``clk`` and 497 ``axi_clk`` edges) and ``make netlist-bench`` (54.40 GB/s,
+  6 cycles) pass.
 
 A timing session of the flow's own (not sign-off) read the path into
 ``u_bank0/fill_data[244]`` on this build at SS with each set of bank views.
@@ -159,5 +162,5 @@ this path with 66.7 ps to spare.
 new script. The top's SS view has 3,412 tables of checks, among them the
 two-dimensional ones of ``axi_clk``, and every view session ended cleanly.
 
-Not run on this build: the broken twins of the own checks, the scan shift,
-netlist-bench and four-state checks, and ``signoff run --release``.
+Not run on this build: the broken twins of the own checks, the bank's scan
+shift and ``signoff run --release``.

@@ -47,7 +47,7 @@ estimates.
 | Core clock, top | the same | rebuild: -7.0 ps at SS on 3 endpoints (`res_ready` into the row gate enables of `g_buffer[3]` and `g_buffer[4]`, `st_set[3]` into `u_arbiter.issue0_after_store[0]`), listed; ac9f3f6 build: +6.2 ps | runs/top_rebuild_slew_views.rst (951171a); runs/top_eco_long_nets.rst (ac9f3f6) |
 | Hold | met at every corner, both levels | bank +9.5 ps at FF; top rebuild -1.8 ps at FF in both modes on 1 port register (`req0_elem_mask[2]` into `u_arbiter.issue0_fault_index[0]`), listed; ac9f3f6 build +9.8 ps | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_rebuild_slew_views.rst (951171a); runs/top_eco_long_nets.rst (ac9f3f6) |
 | Flat timing | own script, both levels' netlists and parasitics | rebuild: fail, setup -10.7 ps at SS inside bank 0 (the fill bus at 212.8 ps of slew) and -7.0 ps in the top, hold +9.5 ps inside the banks and -1.8 ps in the top, listed; ac9f3f6 build: pass (+6.2 ps, +19.0 ps inside the banks) | `make flat-timing` (951171a; ac9f3f6) |
-| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s and 6 cycles by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (ac9f3f6) |
+| Throughput | 54.4 GB/s conflict-free | 54.4 GB/s on the RTL and in gate-level simulation of the final netlists (sign-off); 54.40 GB/s and 6 cycles by `make netlist-bench` | signoff bench and gatesim, `make netlist-bench` (951171a rebuild) |
 | Latency | at most 7 cycles | 6 cycles on the RTL and on the final netlists | as above |
 | Bank utilization | 47% at placement, as the specification defines it | 48.9% at placement (pass); 53.6% routed, not judged | `make check-floorplan` (04d4f01) |
 | Bank aspect | about 1.8:1 | 1.794:1 (core 136.57 x 76.14 um) | `make check-floorplan` (04d4f01) |
@@ -62,10 +62,10 @@ estimates.
 | Register clock, top | skew and insertion reported; clock slew 60 ps at TT; port-register skew within 5% | clock slew (55.1 ps) and port-register skew pass; register skew 100.5 ps at SS and 84.4 ps at FF, mean insertion 681.4 ps at SS, bank clock pins 402.1 ps within 12.9 ps, axi_clk registers within 4.0 ps | sign-off and `make clock-report` (951171a rebuild) |
 | Static IR drop | 3% (0.8% bank, 2.2% top) | bank 0.43% at 26.0 mW; top 1.58% at 222.2 mW | runs/bank_scan_enable_rc.rst (04d4f01), sign-off (951171a rebuild) |
 | Ready/grant/W reserve | 120 ps (DR-10) | ready +168.1 ps, grant +202.8 ps, W capture +196.6 ps at SS (pass) | `make ready-reserve` (951171a rebuild) |
-| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` and `make scan-shift-top` (ac9f3f6) |
-| Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (ac9f3f6) |
+| Scan | full scan, shift at 100 MHz | 4 of 4 bank chains and 9 of 9 top chains shift | `make scan-shift-bank` (ac9f3f6), `make scan-shift-top` (951171a rebuild) |
+| Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (951171a rebuild) |
 | Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, ac9f3f6 top) |
-| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, ac9f3f6 top) |
+| Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, 951171a rebuild of the top) |
 | ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B at commit 3d65826: design, bench, coverage and mutants under sign-off, with the serial lower half yielding to forced commits and fills, runs/eco_b_serial_yield.rst). ECO A on the signed-off ac9f3f6 top: SIGNOFF FAIL; 1,367 cells added (1,059-gate patch), none moved; setup -211.7 ps at SS on 63 endpoints; slew 388.4 ps on patch gate inputs; structure, equiv and rtl failed, the first two on the port buffers that the patch bypassed, which commit 2204239 keeps (structure and equiv then pass on the placed patch; rtl still fails, cause not traced). ECO B not laid out | runs/eco_physical_third.rst (7613944, 2204239) |
 
 ## Status
