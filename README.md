@@ -125,8 +125,11 @@ drove nets of the ports' names. Commit 2204239 keeps those buffers in the
 path; on the placed patch, structure and equivalence then pass, and the
 RTL check still fails (4 outputs, 1,860 registers, 165 RTL registers
 without a partner), for a reason not traced. ECO A with that commit was
-started on the rebuilt top and was in its patch route when these figures
-were committed, so it has not been judged.
+started on the rebuilt top. Its patch stage added 1,193 cells (the
+1,059-gate patch with 114 gates on spares), its patch route reached 0
+markers, and its hold round read -299.2 ps of setup in flow terms before
+adding 33 delay cells. That round was routing when these figures were
+committed, so this ECO A has not been finished or judged.
 
 ECO B's RTL patch lets a serial lower half issue only when no forced commit
 or fill is granted on its upper half's banks, so each forced commit and fill
