@@ -128,8 +128,15 @@ without a partner), for a reason not traced. ECO A with that commit was
 started on the rebuilt top. Its patch stage added 1,193 cells (the
 1,059-gate patch with 114 gates on spares), its patch route reached 0
 markers, and its hold round read -299.2 ps of setup in flow terms before
-adding 33 delay cells. That round was routing when these figures were
-committed, so this ECO A has not been finished or judged.
+adding 33 delay cells. Its finish and GDS ran, and a sign-off run without
+DRC, LVS, IR drop and the benches (`--only` size, structure, equiv, rtl,
+frozen, placement, routing, slack, clocks, electrical and goals) read:
+structure, equivalence, port buffers, frozen placement, routing and clocks
+pass; 1,226 cells added against 200; setup -301.1 ps at SS on 57 endpoints
+(`u_arbiter.fill_pending` into `u_arbiter.credit_free`) and -38.5 ps at TT;
+hold -2.4 ps at FF on the top's port register; slew up to 408 ps on 34
+patch gate inputs; the RTL check still fails on the same four outputs. The
+pending rows for structure, port buffers and equivalence are removed.
 
 ECO B's RTL patch lets a serial lower half issue only when no forced commit
 or fill is granted on its upper half's banks, so each forced commit and fill
