@@ -162,5 +162,28 @@ this path with 66.7 ps to spare.
 new script. The top's SS view has 3,412 tables of checks, among them the
 two-dimensional ones of ``axi_clk``, and every view session ended cleanly.
 
+ECO A on this build
+-------------------
+
+``make eco-a-gds`` then ran ECO A (patch of commit 2204239) on this top. The
+patch stage added 1,193 cells, the 1,059-gate patch with 114 gates on
+spares, and moved none. Its route reached 0 markers (2,918 s), and the hold
+round added 33 delay cells (2,349 s). ``signoff run --only
+size,structure,equiv,rtl,frozen,placement,routing,slack,clocks,electrical,goals``
+on ``signoff/vlu_eco_a.toml`` read::
+
+    fail setup/func/SS: -0.30106 ns (at least 0), u_arbiter.fill_pending$_SDFF_PN0_/QN to u_arbiter.credit_free$_SDFF_PN1_/D; 57 of 20411 endpoints miss, by 5.038 ns in all
+    fail setup/func/TT: -0.038529 ns (at least 0), req0_set[3] to u_arbiter.issue0_after_store[0]$_SDFF_PN0_/D; 4 of 20411 endpoints miss, by 0.06028 ns in all
+    fail hold/func/FF: -0.00235 ns (at least 0), req0_elem_mask[2] to u_arbiter.issue0_fault_index[0]$_SDFF_PN0_/D; 1 of 20418 endpoints miss, by 0.00235 ns in all
+    fail output_hold/shift/FF: -0.001088 ns (at least 0), s_axi_rdata[13]$_SDFFCE_PN0P_/QN to scan_out[8]; 1 of 596 endpoints miss, by 0.001088 ns in all
+    fail slew/func/SS: 34 pins over; worst eco_a_cell_413/A 0.408 ns (at most 0.32), eco_a_cell_152/A 0.4047 ns (at most 0.32)
+    fail eco_cells_added_or_moved: 1226 (at most 200)
+
+The RTL check still fails on the same four outputs (``fill_ready``,
+``req0_ready``, ``req1_ready``, ``st_ready``). Structure, equivalence, port
+buffers, frozen placement, routing and clocks pass, so the port buffers that
+commit 2204239 keeps in the path hold on a routed ECO A. DRC, LVS, IR drop,
+the benches and the rest of sign-off were not run on it.
+
 Not run on this build: the broken twins of the own checks, the bank's scan
 shift and ``signoff run --release``.

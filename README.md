@@ -28,14 +28,11 @@ given the same database. The latest, from synthesis on a new build host
 with the files of commit 951171a, wrote views identical to the committed
 snapshot, and `make signoff-vlu_bank` passed (28 checks).
 
-The top passed `make signoff-vlu` (29 checks) and `signoff run --release`
-(30 checks) on its build with the files of commit ac9f3f6
-(runs/top_eco_long_nets.rst). Rebuilt from synthesis on the new host with
-the same stage files (commit 951171a), it came out different from the clock
-stage on. Judged with the bank's slew-indexed views (commit 81247e9), it
-misses setup by 7.0 ps at SS on 3 endpoints and hold by 1.8 ps at FF on 1
-endpoint (runs/top_rebuild_slew_views.rst). The table gives this rebuild's
-figures where they were measured on it, and the ac9f3f6 build's elsewhere.
+The top's figures come from its rebuild on the new host with the files of
+commit 951171a, judged with the bank's slew-indexed views of commit 81247e9
+(runs/top_rebuild_slew_views.rst), and from its signed-off ac9f3f6 build
+(runs/top_eco_long_nets.rst) where the rebuild was not measured. Section
+Status says why the two differ.
 Figures on SRAM paths rest on the macro's typical-only view and are
 estimates.
 
@@ -66,7 +63,7 @@ estimates.
 | Four-state | no unknown control output after reset | pass (997 `clk` and 497 `axi_clk` edges) | `make four-state` (951171a rebuild) |
 | Function | bench, coverage, mutants | 16 of 16 bench items; 100% of lines and branches at both levels; mutants pass at both levels; the bank passes at release with two survivors of the design's own bench, which the bank-level bench kills | signoff (04d4f01 bank, ac9f3f6 top) |
 | Gate-level simulation | every run from random starts | bank 24 of 24; top 24 of 24 | signoff (04d4f01 bank, 951171a rebuild of the top) |
-| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B at commit 3d65826: design, bench, coverage and mutants under sign-off, with the serial lower half yielding to forced commits and fills, runs/eco_b_serial_yield.rst). ECO A on the signed-off ac9f3f6 top: SIGNOFF FAIL; 1,367 cells added (1,059-gate patch), none moved; setup -211.7 ps at SS on 63 endpoints; slew 388.4 ps on patch gate inputs; structure, equiv and rtl failed, the first two on the port buffers that the patch bypassed, which commit 2204239 keeps (structure and equiv then pass on the placed patch; rtl still fails, cause not traced). ECO B not laid out | runs/eco_physical_third.rst (7613944, 2204239) |
+| ECO A, ECO B (stepping B) | at most 200 cells each, equivalence, DR-10 at SS | RTL and benches pass (stepping B at commit 3d65826: design, bench, coverage and mutants under sign-off, with the serial lower half yielding to forced commits and fills, runs/eco_b_serial_yield.rst). ECO A on the signed-off ac9f3f6 top: SIGNOFF FAIL; 1,367 cells added (1,059-gate patch), none moved; setup -211.7 ps at SS on 63 endpoints; slew 388.4 ps on patch gate inputs; structure, equiv and rtl failed, the first two on the port buffers that the patch bypassed, which commit 2204239 keeps (structure and equiv then pass on the placed patch; rtl still fails, cause not traced). On the 951171a rebuild, without DRC, LVS, IR and benches: 1,226 cells added, setup -301.1 ps at SS on 57 endpoints, slew 408 ps, rtl fails, structure and equiv pass. ECO B not laid out | runs/eco_physical_third.rst (7613944, 2204239); runs/top_rebuild_slew_views.rst (951171a, 2204239) |
 
 ## Status
 
@@ -135,8 +132,9 @@ structure, equivalence, port buffers, frozen placement, routing and clocks
 pass; 1,226 cells added against 200; setup -301.1 ps at SS on 57 endpoints
 (`u_arbiter.fill_pending` into `u_arbiter.credit_free`) and -38.5 ps at TT;
 hold -2.4 ps at FF on the top's port register; slew up to 408 ps on 34
-patch gate inputs; the RTL check still fails on the same four outputs. The
-pending rows for structure, port buffers and equivalence are removed.
+patch gate inputs; the RTL check still fails on the same four outputs
+(runs/top_rebuild_slew_views.rst). The pending rows for structure, port
+buffers and equivalence are removed.
 
 ECO B's RTL patch lets a serial lower half issue only when no forced commit
 or fill is granted on its upper half's banks, so each forced commit and fill
@@ -148,8 +146,9 @@ ECO B has not been laid out with either patch.
 
 `make views-a` builds the hand-off views of stepping A (LEF, Liberty per
 corner, each written in a session of its own, netlists, SPEF per corner,
-SDCs and GDS of both levels). They were written from the 951171a rebuild with the slew-indexed tables, and every view session ended cleanly. Those of stepping B are not
-built, since stepping B is not built.
+SDCs and GDS of both levels). They were written from the 951171a rebuild
+with the slew-indexed tables, and every view session ended cleanly. Those of
+stepping B are not built, since stepping B is not built.
 
 A bank-level bench (tb/vlu_bank_tb.sv) drives the bank's ports directly,
 including a store that enters the buffer while a load to its row reads,
