@@ -80,10 +80,18 @@ build/vlu/5_3_eco_round.odb: build/vlu/eco_round.stamp
 	$(call run,vlu,eco_round_extract,EXTRACT=5_2_eco STAGE=extract $(call openroad,blocks))
 	$(call run,vlu,eco_round,ROUND_FROM=5_2_eco ROUND_TO=5_3_eco_round ROUND_SIZING=1 STAGE=eco_round THREADS=$(route_threads) openroad -no_init -exit -threads $(route_threads) flow/lib/blocks.tcl)
 
-build/vlu/finish.stamp: build/vlu/5_3_eco_round.odb $(vlu_common) flow/lib/names.tcl flow/lib/finish.tcl FORCE
+# LAST VIOLATIONS
+# What the round leaves is mended on its routed and extracted result: far clock gate enable drivers move to their gates, cells on the remaining setup paths are sized one at a time, and hold misses without room at their pins get a delay cell further up the path.
+build/vlu/eco_fix.stamp: build/vlu/5_3_eco_round.odb $(vlu_common) flow/lib/names.tcl flow/lib/extract.tcl flow/lib/eco_fix.tcl flow/lib/eco_state.tcl flow/vlu/delay_cells.tcl flow/lib/eco_route.tcl FORCE
+	$(stamp)
+build/vlu/5_4_eco_fix.odb: build/vlu/eco_fix.stamp
+	$(call run,vlu,eco_fix_extract,EXTRACT=5_3_eco_round STAGE=extract $(call openroad,blocks))
+	$(call run,vlu,eco_fix,FIX_FROM=5_3_eco_round FIX_TO=5_4_eco_fix STAGE=eco_fix THREADS=$(route_threads) openroad -no_init -exit -threads $(route_threads) flow/lib/blocks.tcl)
+
+build/vlu/finish.stamp: build/vlu/5_4_eco_fix.odb $(vlu_common) flow/lib/names.tcl flow/lib/finish.tcl FORCE
 	$(stamp)
 build/vlu/6_final.odb: build/vlu/finish.stamp
-	$(call run,vlu,finish,FINISH_SOURCE=build/vlu/5_3_eco_round.odb STAGE=finish $(call openroad,blocks))
+	$(call run,vlu,finish,FINISH_SOURCE=build/vlu/5_4_eco_fix.odb STAGE=finish $(call openroad,blocks))
 
 # GDS
 # KLayout streams the final DEF with the kit's layouts. The bank streams from its own GDS once that exists, and until then as the empty cell of its abstract, like the SRAMs.
@@ -109,6 +117,7 @@ vlu-grt: build/vlu/5_1_global_route.odb
 vlu-route: build/vlu/5_route.odb
 vlu-eco: build/vlu/5_2_eco.odb
 vlu-eco-round: build/vlu/5_3_eco_round.odb
+vlu-eco-fix: build/vlu/5_4_eco_fix.odb
 vlu-finish: build/vlu/6_final.odb
 vlu-gds: build/vlu/6_final.gds
 vlu: vlu-gds
@@ -126,4 +135,4 @@ vlu-image:
 vlu-clean:
 	rm -rf build/vlu
 
-.PHONY: vlu vlu_bank-snapshot vlu_bank-views $(addprefix vlu-,synth floorplan place scan cts grt route eco eco-round finish gds early early-synth image clean)
+.PHONY: vlu vlu_bank-snapshot vlu_bank-views $(addprefix vlu-,synth floorplan place scan cts grt route eco eco-round eco-fix finish gds early early-synth image clean)
