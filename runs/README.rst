@@ -465,6 +465,30 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
      - 51,314
      - 94,083
      - `top_rebuild_slew_views.rst`_
+   * - top rebuild with an eco_fix stage after the round: far enable drivers moved to their row gates, sizing and a hold cell up the path
+     - e8c058f
+     - ``vlu``
+     - GDS, whole sign-off run
+     - +9.5 (sign-off)
+     - 0 (sign-off)
+     - +2.5 (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF PASS
+     - 51,317
+     - 94,084
+     - `top_eco_fix.rst`_
+   * - ECO B with the mended patch on ECO A of the 951171a top
+     - 3d65826
+     - ``vlu_b``
+     - detailed route, stopped in pass 4
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 20,973 router markers after pass 3
+     - n/a
+     - n/a
+     - `eco_b_route_density.rst`_
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _bank_route_first.rst: bank_route_first.rst
@@ -494,3 +518,5 @@ is the sign-off's cell area of 2,582.5 um2 with the taps and SRAMs added.
 .. _top_eco_long_nets.rst: top_eco_long_nets.rst
 .. _eco_physical_third.rst: eco_physical_third.rst
 .. _top_rebuild_slew_views.rst: top_rebuild_slew_views.rst
+.. _top_eco_fix.rst: top_eco_fix.rst
+.. _eco_b_route_density.rst: eco_b_route_density.rst

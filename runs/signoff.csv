@@ -3,19 +3,19 @@ vlu,bench_load_gbps,54.4
 vlu,bench_load_latency_cycles,6
 vlu,bench_workload_from_ns,763.8
 vlu,bench_workload_to_ns,2175
-vlu,cell_area_um2,6777.83
+vlu,cell_area_um2,6778.58
 vlu,core_area_um2,152753
 vlu,die_area_um2,154789
 vlu,excepted_endpoints,26
 vlu,exceptions,7
-vlu,hold_slack_ns,-0.001789
+vlu,hold_slack_ns,0.002525
 vlu,max_delays_ns,1.176
 vlu,period_ns,1.176
-vlu,power_mw,222.153
-vlu,setup_slack_ns,-0.006987
+vlu,power_mw,222.156
+vlu,setup_slack_ns,0.009544
 vlu,synth_cells,24130
 vlu,timed_endpoints,49917
-vlu,wire_length_um,1.1985e+06
+vlu,wire_length_um,1.19946e+06
 vlu_bank,bench_load_gbps,54.4
 vlu_bank,bench_load_latency_cycles,6
 vlu_bank,bench_workload_from_ns,763.8
