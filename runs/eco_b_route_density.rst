@@ -88,9 +88,13 @@ with 33.9, and ECO B's four bins all stand above it.
 A trial copy of flow/lib/eco_patch.tcl gave each added cell two or four
 sites of padding on each side before legalization (``dpl::set_padding_inst``),
 on the same patch. That lowered the peak to 39.2 and 37.2 and the first two
-passes by 12% and 24%, which is not enough, so the copy was not committed. Removing the dead gates of both patches
-(1,274 in this run) frees room in the same bins, but [frozen] placement of
-stepping A counts each removed cell. Neither was carried further here.
+passes by 12% and 24%, which is not enough, so the copy was not committed. The dead gates of both patches stand in the same bins. A probe on ECO B's
+placed database, which counts a cell as dead when no live input reads any
+of its outputs, found 2,316 of them (ECO B's stage reported 1,274 of its
+own). At the same placement without them, the four bins above would hold
+28.8, 34.4, 28.2 and 29.2 pins per square um, about what ECO A's patch
+routed with. Sweeping them is the next attempt, but [frozen] placement of
+stepping A counts each removed cell, and it was not tried here.
 
 Not done
 --------

@@ -151,7 +151,9 @@ pins per square um in 10 um bins where ECO A's routed with 33.9. Its route
 stood at 20,973 markers after four passes and was stopped
 (runs/eco_b_route_density.rst). Padding the added cells by four sites in
 legalization lowered that peak to 37.2 and the first two passes by 12% and
-24%, which is not enough, and it is not in the flow. Stepping B therefore
+24%, which is not enough, and it is not in the flow. Without the 2,316
+dead gates those bins would hold at most 34.4 at the same placement, so
+sweeping them is the next attempt. Stepping B therefore
 has no layout, and its sign-off and hand-off views are not built. At their
 next build, ECO A and ECO B start from the top with the eco_fix stage.
 
