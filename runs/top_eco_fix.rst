@@ -70,7 +70,8 @@ Results
 -------
 
 ``make signoff-vlu`` on this build, with the bank's slew-indexed views, read
-SIGNOFF PASS with 29 checks. The figures for single endpoints come from a
+SIGNOFF PASS with 29 checks, and ``signoff run --release`` then passed
+with 30. The figures for single endpoints come from a
 timing session on sign-off's database, extraction, libraries and SDC:
 
 .. list-table::

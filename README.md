@@ -39,7 +39,7 @@ estimates.
 | Target | Requirement | Measured | Run (commit) |
 |---|---|---|---|
 | Sign-off, bank | SIGNOFF PASS | SIGNOFF PASS (28 checks), and `signoff run --release` passes (29 checks) | runs/bank_scan_enable_rc.rst (04d4f01) |
-| Sign-off, top | SIGNOFF PASS | rebuild with the eco_fix stage: SIGNOFF PASS (29 checks), `--release` not run on it; ac9f3f6 build: SIGNOFF PASS (29 checks) and `signoff run --release` PASS (30 checks) | runs/top_eco_fix.rst (e8c058f, views 81247e9); runs/top_eco_long_nets.rst (ac9f3f6) |
+| Sign-off, top | SIGNOFF PASS | rebuild with the eco_fix stage: SIGNOFF PASS (29 checks) and `signoff run --release` PASS (30 checks); ac9f3f6 build: SIGNOFF PASS (29 checks) and `signoff run --release` PASS (30 checks) | runs/top_eco_fix.rst (e8c058f, views 81247e9); runs/top_eco_long_nets.rst (ac9f3f6) |
 | Core clock, bank | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV | +126.0 ps at SS; `scan_en` judged in `shift` (+6.485 ns) | runs/bank_scan_enable_rc.rst (04d4f01) |
 | Core clock, top | the same | +9.5 ps at SS at the fill input of `u_bank0`, timed by the bank's views; the top's own endpoints +17.1 ps (`st_set[3]` into `u_arbiter.issue0_after_store[0]`); ac9f3f6 build: +6.2 ps | runs/top_eco_fix.rst (e8c058f); runs/top_eco_long_nets.rst (ac9f3f6) |
 | Hold | met at every corner, both levels | bank +9.5 ps at FF; top +2.5 ps at FF in both modes (`u_arbiter.issue0_fault_index[0]`); ac9f3f6 build +9.8 ps | runs/bank_scan_enable_rc.rst (04d4f01); runs/top_eco_fix.rst (e8c058f); runs/top_eco_long_nets.rst (ac9f3f6) |
@@ -92,8 +92,8 @@ all, routed to 0 markers. `make signoff-vlu` on the result reads SIGNOFF
 PASS (29 checks), with setup +9.5 ps at SS and hold +2.5 ps at FF
 (runs/top_eco_fix.rst). Flat timing still misses setup by 10.7 ps on the
 fill bus into bank 0, which the level sign-off passes with the new views,
-and it is listed in signoff/pending. `signoff run --release` was not run on
-this build.
+and it is listed in signoff/pending. `signoff run --release` passes on
+this build (30 checks).
 
 The hand-off timing views hold each setup and hold time as a table over the
 slew at its pin, from ideal to 320 ps, and the arcs of `axi_clk` also over
@@ -178,14 +178,14 @@ locked, and the specification gives the measured sizes.
 Release 1.0 has not been made. The release requires both steppings signed
 off or every miss listed with its figure and cause, then `make signoff` from
 a clean checkout at the release commit. The bank passes sign-off and the
-release bars. The top passed both on its ac9f3f6 build, and its present
-rebuild passes sign-off, where `--release` was not run. Stepping B is not built, and `make signoff` from a
+release bars. The top passed both on its ac9f3f6 build and passes both again on
+its present rebuild. Stepping B is not built, and `make signoff` from a
 clean checkout was not run. What stands now:
 
 | Level | Stepping A | Stepping B |
 |---|---|---|
 | `vlu_bank` | SIGNOFF PASS and `--release` PASS (29 checks) with the files of commit ac9f3f6; SIGNOFF PASS (28 checks) again on the 951171a rebuild | the same bank files (the ECOs change no bank cell) |
-| `vlu` | SIGNOFF PASS (29 checks) on the 951171a rebuild with the eco_fix stage of commit e8c058f; SIGNOFF PASS (29 checks) and `--release` PASS (30 checks) on the ac9f3f6 build | not built: ECO A failed sign-off on the ac9f3f6 top (runs/eco_physical_third.rst) and misses its cell goal (1,059-gate patch); ECO B's route did not converge (runs/eco_b_route_density.rst) |
+| `vlu` | SIGNOFF PASS (29 checks) and `--release` PASS (30 checks) on the 951171a rebuild with the eco_fix stage of commit e8c058f; SIGNOFF PASS (29 checks) and `--release` PASS (30 checks) on the ac9f3f6 build | not built: ECO A failed sign-off on the ac9f3f6 top (runs/eco_physical_third.rst) and misses its cell goal (1,059-gate patch); ECO B's route did not converge (runs/eco_b_route_density.rst) |
 
 ## Building and testing
 
