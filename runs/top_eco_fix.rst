@@ -64,7 +64,10 @@ routed 72 nets on 14 threads. The first route session stopped on
 DRT-1231 at ``u_result_queue.buffer_body[346]/SI``, a scan input of a
 register that the stage did not change, after two passes (554 and 15 markers). The second session,
 without that net's wires, ended with 0 markers after four passes. Each
-session took about 20 minutes.
+session took about 20 minutes. A second run of ``make vlu-finish`` from the
+round's database, in a copy of the build folder, repeated the stage: its
+final DEF and netlist are identical, and its SPEF differs only in the date
+line.
 
 Results
 -------
